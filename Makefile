@@ -1,0 +1,34 @@
+# csip: build, test and sign-off
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/csip.toml
+
+-include flow/flow.mk
+
+.PHONY: help ci test test-model test-lanes test-xcheck test-scan bench signoff signoff-early handoff
+
+help:
+	@echo "make ci          what CI runs (bench, mutants, model, flow through global placement, early sign-off)"
+	@echo "make test-model  reference model self-test"
+	@echo "make test-lanes  RTL against the model at LANES = 2, 4 and 6"
+	@echo "make test-xcheck four-state reset simulation"
+	@echo "make place       flow through detailed placement"
+	@echo "make signoff     everything from a clean checkout to GDS, then the sign-off run"
+
+test-model:
+	python3 model/test_model.py
+
+test-lanes:
+	bash tests/lanes/run.sh
+
+test-xcheck:
+	bash tests/xcheck/run.sh
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+
+ci:
+	bash .ci/tests.sh

@@ -1,0 +1,564 @@
+// Order-8 complex NLMS predictor lane
+//
+// The lane predicts every coefficient c with c mod LANES = LANE, seven coefficients (a group) at a
+// time on a static 168-cycle schedule. An error pass forms e and P of each coefficient, then each
+// tap pair gets an update pass, which reads every weight word once and writes it back seven
+// cycles later, and a prediction pass, which reads the word back after that write. One complex
+// multiplier takes one product a cycle, so once a group has started it runs to its end.
+module csip_lane #(
+    parameter LANE  = 0,
+    parameter LANES = 4
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+    input  wire        clear_start,
+    input  wire        c_start,
+    input  wire [3:0]  c_mu,
+    input  wire        group_start,
+    input  wire [7:0]  group_base,
+    output reg         rd_en,
+    output reg  [3:0]  rd_age,
+    output reg  [7:0]  rd_addr,
+    output reg         x0_en,
+    output reg  [7:0]  x0_addr,
+    input  wire [63:0] rd_data,
+    input  wire [63:0] x0_data,
+    output reg         res_valid,
+    output reg  [31:0] res_data,
+    output wire        busy
+);
+
+    localparam PAIR   = LANE / 2;
+    localparam POL    = LANE % 2;
+    localparam COUNT  = (511 - LANE) / LANES + 1;
+    localparam WBANKS = (LANES == 2) ? 4 : 2;
+
+    localparam [1:0] ROTATE  = PAIR % 4;
+    localparam [2:0] X0_SLOT = 3'd5 + PAIR;
+    localparam [8:0] COUNT_M = COUNT;
+
+    // Weight clear
+    reg       clear_busy;
+    reg [7:0] clear_addr;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            clear_busy <= 1'b0;
+            clear_addr <= 8'd0;
+        end else if (clear_start) begin
+            clear_busy <= 1'b1;
+            clear_addr <= 8'd0;
+        end else if (clear_busy) begin
+            clear_addr <= clear_addr + 8'd1;
+            if (clear_addr == 8'd255)
+                clear_busy <= 1'b0;
+        end
+    end
+
+    // Slot step exponent
+    reg [3:0] mu;
+
+    always @(posedge clk) begin
+        if (rst)
+            mu <= 4'd0;
+        else if (c_start)
+            mu <= c_mu;
+    end
+
+    // Group schedule: block 0 is the error pass (56 cycles), blocks 1 to 4 are the tap-pair
+    // blocks (28 cycles each, 14 update then 14 prediction).
+    reg       active;
+    reg [2:0] block;
+    reg [5:0] pos;
+    reg [7:0] base;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            active <= 1'b0;
+            block  <= 3'd0;
+            pos    <= 6'd0;
+            base   <= 8'd0;
+        end else if (group_start) begin
+            active <= 1'b1;
+            block  <= 3'd0;
+            pos    <= 6'd0;
+            base   <= group_base;
+        end else if (active) begin
+            if (block == 3'd0) begin
+                if (pos == 6'd55) begin
+                    block <= 3'd1;
+                    pos   <= 6'd0;
+                end else begin
+                    pos <= pos + 6'd1;
+                end
+            end else if (pos == 6'd27) begin
+                pos <= 6'd0;
+                if (block == 3'd4)
+                    active <= 1'b0;
+                else
+                    block <= block + 3'd1;
+            end else begin
+                pos <= pos + 6'd1;
+            end
+        end
+    end
+
+    // Step decode
+    wire       error_pass  = (block == 3'd0);
+    wire       update_pass = !error_pass && (pos < 6'd14);
+    wire       predict_pass = !error_pass && !update_pass;
+    wire [4:0] pass_pos    = update_pass ? pos[4:0] : pos[4:0] - 5'd14;
+    wire [2:0] coef        = error_pass ? pos[5:3] : pass_pos[3:1];
+    wire       half        = pos[0];
+    wire [1:0] block_pair  = block[1:0] - 2'd1;
+
+    // Lane pair j starts its tap order at tap pair j, so the pairs always read different ages.
+    wire [1:0] tap_pair = (error_pass ? pos[2:1] : block_pair) + ROTATE;
+
+    wire [3:0] tap       = {1'b0, tap_pair, half};
+    wire [3:0] age       = predict_pass ? tap : tap + 4'd4;
+    wire       first     = error_pass ? (pos[2:0] == 3'd0) : (block == 3'd1) && !half;
+    wire       last      = error_pass ? (pos[2:0] == 3'd7) : (block == 3'd4) && half;
+    wire [8:0] m         = {1'b0, base} + {6'd0, coef};
+    wire       m_ok      = (m < COUNT_M);
+    wire [9:0] word_full = m * (LANES / 2) + PAIR;
+    wire [7:0] word      = word_full[7:0];
+
+    // Weight write-back of the update pass, seven cycles after the word's read
+    wire       write_slot = !error_pass && pos[0] && (pos >= 6'd7) && (pos <= 6'd19);
+    wire [5:0] write_off  = pos - 6'd7;
+    wire [2:0] write_coef = write_off[3:1];
+    wire [8:0] write_m    = {1'b0, base} + {6'd0, write_coef};
+
+    wire read_req  = active && !half && m_ok;
+    wire write_req = active && write_slot && (write_m < COUNT_M);
+
+    wire [8:0] access_m    = write_req ? write_m : m;
+    wire [7:0] access_addr = {access_m[6:0], tap_pair[0]};
+    wire [1:0] access_bank = (WBANKS == 4) ? {access_m[7], tap_pair[1]} : {1'b0, tap_pair[1]};
+
+    // History and weight requests
+    reg [WBANKS-1:0] wt_ce;
+    reg              wt_we;
+    reg [7:0]        wt_addr;
+    reg [1:0]        wt_bank;
+    reg              wt_read_s2;
+    reg [1:0]        wt_bank_s2;
+    reg              hist_s2;
+    reg              x0_s2;
+
+    integer bank_index;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rd_en      <= 1'b0;
+            rd_age     <= 4'd0;
+            rd_addr    <= 8'd0;
+            x0_en      <= 1'b0;
+            x0_addr    <= 8'd0;
+            wt_ce      <= {WBANKS{1'b0}};
+            wt_we      <= 1'b0;
+            wt_addr    <= 8'd0;
+            wt_bank    <= 2'd0;
+            wt_read_s2 <= 1'b0;
+            wt_bank_s2 <= 2'd0;
+            hist_s2    <= 1'b0;
+            x0_s2      <= 1'b0;
+        end else begin
+            rd_en   <= active && m_ok;
+            rd_age  <= age;
+            rd_addr <= word;
+            x0_en   <= active && error_pass && (pos[2:0] == X0_SLOT) && m_ok;
+            x0_addr <= word;
+            for (bank_index = 0; bank_index < WBANKS; bank_index = bank_index + 1)
+                wt_ce[bank_index] <= (read_req || write_req) && (access_bank == bank_index);
+            wt_we      <= write_req;
+            wt_addr    <= access_addr;
+            wt_bank    <= access_bank;
+            wt_read_s2 <= (|wt_ce) && !wt_we;
+            wt_bank_s2 <= wt_bank;
+            hist_s2    <= rd_en;
+            x0_s2      <= x0_en;
+        end
+    end
+
+    // Product control pipeline, stage 1 (request) to stage 7
+    reg [7:1] act_s;
+    reg [7:1] valid_s;
+    reg [7:1] error_s;
+    reg [7:1] update_s;
+    reg [7:1] predict_s;
+    reg [7:1] half_s;
+    reg [7:1] first_s;
+    reg [7:1] last_s;
+    reg [2:0] coef_s [1:7];
+
+    integer stage;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            act_s     <= 7'd0;
+            valid_s   <= 7'd0;
+            error_s   <= 7'd0;
+            update_s  <= 7'd0;
+            predict_s <= 7'd0;
+            half_s    <= 7'd0;
+            first_s   <= 7'd0;
+            last_s    <= 7'd0;
+            for (stage = 1; stage <= 7; stage = stage + 1)
+                coef_s[stage] <= 3'd0;
+        end else begin
+            act_s     <= {act_s[6:1], active};
+            valid_s   <= {valid_s[6:1], active && m_ok};
+            error_s   <= {error_s[6:1], error_pass};
+            update_s  <= {update_s[6:1], update_pass};
+            predict_s <= {predict_s[6:1], predict_pass};
+            half_s    <= {half_s[6:1], half};
+            first_s   <= {first_s[6:1], first};
+            last_s    <= {last_s[6:1], last};
+            coef_s[1] <= coef;
+            for (stage = 2; stage <= 7; stage = stage + 1)
+                coef_s[stage] <= coef_s[stage - 1];
+        end
+    end
+
+    assign busy = active || (|act_s);
+
+    // Datapath clock, open while a group is in flight
+    wire gclk;
+
+    csip_clock_gate u_gate (
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .en      (group_start || busy),
+        .gclk    (gclk)
+    );
+
+    // Weight banks
+    reg  [31:0] update_lo;
+    reg  [31:0] update_hi;
+    wire [63:0] bank_rdata [0:WBANKS-1];
+
+    genvar b;
+    generate
+        for (b = 0; b < WBANKS; b = b + 1) begin : g_wbank
+            csip_sram_256x64 u_bank (
+                .clk     (clk),
+                .rst     (rst),
+                .scan_en (scan_en),
+                .ce      (clear_busy || wt_ce[b]),
+                .we      (clear_busy || wt_we),
+                .addr    (clear_busy ? clear_addr : wt_addr),
+                .wdata   (clear_busy ? 64'd0 : {update_hi, update_lo}),
+                .rdata   (bank_rdata[b])
+            );
+        end
+    endgenerate
+
+    // Stage 2: register the read data
+    reg [63:0] weight_q;
+    reg [31:0] sample_q;
+    reg [31:0] x0_q;
+    reg [31:0] error_q;
+    reg [31:0] error_mem [0:6];
+    reg [5:0]  shift_mem [0:6];
+
+    always @(posedge gclk) begin
+        if (wt_read_s2)
+            weight_q <= bank_rdata[wt_bank_s2];
+        if (hist_s2)
+            sample_q <= POL ? rd_data[63:32] : rd_data[31:0];
+        if (x0_s2)
+            x0_q <= POL ? x0_data[63:32] : x0_data[31:0];
+        error_q <= error_mem[coef_s[2]];
+    end
+
+    // Stage 3: partial products of conj(a) * b and the sample power
+    wire [31:0] operand = update_s[3] ? error_q : (half_s[3] ? weight_q[63:32] : weight_q[31:0]);
+
+    wire signed [15:0] a_re = operand[15:0];
+    wire signed [15:0] a_im = operand[31:16];
+    wire signed [15:0] b_re = sample_q[15:0];
+    wire signed [15:0] b_im = sample_q[31:16];
+
+    reg signed [31:0] prod_rr;
+    reg signed [31:0] prod_ii;
+    reg signed [31:0] prod_ri;
+    reg signed [31:0] prod_ir;
+    reg signed [31:0] square_re;
+    reg signed [31:0] square_im;
+
+    always @(posedge gclk) begin
+        prod_rr   <= a_re * b_re;
+        prod_ii   <= a_im * b_im;
+        prod_ri   <= a_re * b_im;
+        prod_ir   <= a_im * b_re;
+        square_re <= b_re * b_re;
+        square_im <= b_im * b_im;
+    end
+
+    // Stage 4: complex product and |x|^2
+    reg signed [32:0] prod_re;
+    reg signed [32:0] prod_im;
+    reg        [31:0] power_term;
+    reg        [63:0] update_w;
+    reg        [5:0]  shift_q;
+
+    always @(posedge gclk) begin
+        prod_re    <= prod_rr + prod_ii;
+        prod_im    <= prod_ri - prod_ir;
+        power_term <= square_re[31:0] + square_im[31:0];
+        shift_q    <= shift_mem[coef_s[4]];
+        if (update_s[4] && !half_s[4])
+            update_w <= weight_q;
+    end
+
+    // Stage 5: error and power accumulation, update shift, prediction accumulation
+    reg signed [35:0] error_acc_re;
+    reg signed [35:0] error_acc_im;
+    reg        [34:0] power_acc;
+    reg signed [18:0] step_re;
+    reg signed [18:0] step_im;
+    reg signed [35:0] predict_sum_re;
+    reg signed [35:0] predict_sum_im;
+
+    // The increment is u * 2^(1-s) = (u * 2^14) >>> (mu + L); the adder in stage 6 then
+    // finishes the rounding. Clamping to 19 bits keeps the saturated result unchanged.
+    wire signed [46:0] scaled_re = {prod_re, 14'd0};
+    wire signed [46:0] scaled_im = {prod_im, 14'd0};
+    wire signed [46:0] shifted_re = scaled_re >>> shift_q;
+    wire signed [46:0] shifted_im = scaled_im >>> shift_q;
+
+    function automatic signed [18:0] clamp19;
+        input signed [46:0] value;
+        begin
+            if (value > 47'sd262143)
+                clamp19 = 19'sd262143;
+            else if (value < -47'sd262144)
+                clamp19 = -19'sd262144;
+            else
+                clamp19 = value[18:0];
+        end
+    endfunction
+
+    // Prediction accumulators, a ring of seven with coefficient j at its head during its
+    // products. The ring turns once after the second product of every coefficient, seven times
+    // a pass, so it needs neither a read multiplexer nor a write decoder.
+    wire predict_step = act_s[5] && predict_s[5];
+    wire predict_turn = predict_step && half_s[5];
+
+    wire               head_clk;
+    wire               ring_clk;
+    reg  signed [35:0] head_re;
+    reg  signed [35:0] head_im;
+    reg         [215:0] ring_re;
+    reg         [215:0] ring_im;
+
+    csip_clock_gate u_head_gate (
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .en      (predict_step),
+        .gclk    (head_clk)
+    );
+
+    csip_clock_gate u_ring_gate (
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .en      (predict_turn),
+        .gclk    (ring_clk)
+    );
+
+    wire signed [35:0] predict_old_re = first_s[5] ? 36'sd0 : head_re;
+    wire signed [35:0] predict_old_im = first_s[5] ? 36'sd0 : head_im;
+    wire signed [35:0] predict_new_re = predict_old_re + prod_re;
+    wire signed [35:0] predict_new_im = predict_old_im + prod_im;
+
+    always @(posedge head_clk) begin
+        head_re <= half_s[5] ? ring_re[35:0] : predict_new_re;
+        head_im <= half_s[5] ? ring_im[35:0] : predict_new_im;
+    end
+
+    always @(posedge ring_clk) begin
+        ring_re <= {predict_new_re, ring_re[215:36]};
+        ring_im <= {predict_new_im, ring_im[215:36]};
+    end
+
+    always @(posedge gclk) begin
+        if (valid_s[5] && error_s[5]) begin
+            error_acc_re <= (first_s[5] ? 36'sd0 : error_acc_re) + prod_re;
+            error_acc_im <= (first_s[5] ? 36'sd0 : error_acc_im) + prod_im;
+            power_acc    <= (first_s[5] ? 35'd0 : power_acc) + power_term;
+        end
+        step_re <= clamp19(shifted_re);
+        step_im <= clamp19(shifted_im);
+        if (predict_step && last_s[5]) begin
+            predict_sum_re <= predict_new_re;
+            predict_sum_im <= predict_new_im;
+        end
+    end
+
+    // Stage 6: weight update, error rounding and log2 P, prediction rounding
+    function automatic [15:0] sat16;
+        input signed [35:0] value;
+        begin
+            if (value > 36'sd32767)
+                sat16 = 16'h7fff;
+            else if (value < -36'sd32768)
+                sat16 = 16'h8000;
+            else
+                sat16 = value[15:0];
+        end
+    endfunction
+
+    function automatic [5:0] log2_floor;
+        input [34:0] value;
+        integer bit_index;
+        begin
+            log2_floor = 6'd0;
+            for (bit_index = 1; bit_index < 35; bit_index = bit_index + 1)
+                if (value[bit_index])
+                    log2_floor = bit_index;
+        end
+    endfunction
+
+    reg [31:0] update_hi_w;
+
+    wire [31:0]        weight_old = half_s[6] ? update_hi_w : update_w[31:0];
+    wire signed [15:0] weight_re  = weight_old[15:0];
+    wire signed [15:0] weight_im  = weight_old[31:16];
+    wire signed [16:0] weight_twice_re = {weight_re, 1'b0};
+    wire signed [16:0] weight_twice_im = {weight_im, 1'b0};
+    wire signed [19:0] weight_sum_re = weight_twice_re + step_re + 20'sd1;
+    wire signed [19:0] weight_sum_im = weight_twice_im + step_im + 20'sd1;
+    wire [31:0]        weight_new = {sat16(weight_sum_im >>> 1), sat16(weight_sum_re >>> 1)};
+
+    wire signed [35:0] predict_round_re = (predict_sum_re + 36'sd4096) >>> 13;
+    wire signed [35:0] predict_round_im = (predict_sum_im + 36'sd4096) >>> 13;
+
+    reg signed [22:0] error_round_re;
+    reg signed [22:0] error_round_im;
+    reg        [5:0]  power_log;
+
+    always @(posedge gclk) begin
+        if (valid_s[6] && update_s[6]) begin
+            if (half_s[6]) begin
+                update_hi <= weight_new;
+            end else begin
+                update_lo   <= weight_new;
+                update_hi_w <= update_w[63:32];
+            end
+        end
+        if (valid_s[6] && error_s[6] && last_s[6]) begin
+            error_round_re <= (error_acc_re + 36'sd4096) >>> 13;
+            error_round_im <= (error_acc_im + 36'sd4096) >>> 13;
+            power_log      <= log2_floor(power_acc);
+        end
+        if (valid_s[6] && predict_s[6] && last_s[6])
+            res_data <= {sat16(predict_round_im), sat16(predict_round_re)};
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            res_valid <= 1'b0;
+        else
+            res_valid <= valid_s[6] && predict_s[6] && last_s[6];
+    end
+
+    // Stage 7: e = x0 - rnd(acc, 13) and the update shift of the coefficient
+    wire signed [15:0] x0_re = x0_q[15:0];
+    wire signed [15:0] x0_im = x0_q[31:16];
+    wire signed [35:0] error_diff_re = x0_re - error_round_re;
+    wire signed [35:0] error_diff_im = x0_im - error_round_im;
+
+    always @(posedge gclk) begin
+        if (valid_s[7] && error_s[7] && last_s[7]) begin
+            error_mem[coef_s[7]] <= {sat16(error_diff_im), sat16(error_diff_re)};
+            shift_mem[coef_s[7]] <= {2'b00, mu} + power_log;
+        end
+    end
+
+    // Checks on the weight schedule. The registers below feed only the assertions.
+    reg [10:0] read_log [1:7];
+    reg [10:0] write_log [0:6];
+    reg [6:0]  written;
+    reg [12:0] last_key;
+    reg        key_valid;
+    reg [8:0]  group_next;
+
+    wire [10:0] access_tag = {1'b1, access_bank, access_addr};
+    wire [8:0]  spec_addr  = (access_m % 128) * 2 + (tap_pair % 2);
+    wire [8:0]  spec_bank  = 2 * (access_m / 128) + (tap_pair / 2);
+    wire [12:0] write_key  = {base, block_pair, write_coef};
+
+    integer entry;
+    integer check;
+    integer hits;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            for (entry = 1; entry <= 7; entry = entry + 1)
+                read_log[entry] <= 11'd0;
+            written    <= 7'd0;
+            key_valid  <= 1'b0;
+            last_key   <= 13'd0;
+            group_next <= 9'd0;
+        end else begin
+            read_log[1] <= (read_req && update_pass) ? access_tag : 11'd0;
+            for (entry = 2; entry <= 7; entry = entry + 1)
+                read_log[entry] <= read_log[entry - 1];
+            if (active && (pos == 6'd0))
+                written <= 7'd0;
+            if (write_req) begin
+                written[write_coef]   <= 1'b1;
+                write_log[write_coef] <= access_tag;
+                last_key  <= write_key;
+                key_valid <= 1'b1;
+            end
+            if (c_start) begin
+                key_valid  <= 1'b0;
+                group_next <= 9'd0;
+            end else if (group_start) begin
+                group_next <= {1'b0, group_base} + 9'd7;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(read_req && write_req))
+                else $error("lane %0d: weight read and write requested in one cycle", LANE);
+            assert (!(clear_busy && (read_req || write_req || rd_en || x0_en || (|wt_ce))))
+                else $error("lane %0d: weight or history access during the clear", LANE);
+            assert (!(group_start && active && !((block == 3'd4) && (pos == 6'd27))))
+                else $error("lane %0d: group started before the previous one ended", LANE);
+            assert (!(group_start && !c_start && ({1'b0, group_base} != group_next)))
+                else $error("lane %0d: group base %0d out of order", LANE, group_base);
+            if (read_req || write_req) begin
+                assert ((access_m < COUNT_M) && (spec_addr == access_addr) && (spec_bank == access_bank))
+                    else $error("lane %0d: weight address %0d bank %0d is not the one of m %0d",
+                                LANE, access_addr, access_bank, access_m);
+            end
+            if (write_req) begin
+                hits = 0;
+                for (check = 1; check <= 7; check = check + 1)
+                    if (read_log[check] == access_tag)
+                        hits = hits + 1;
+                assert (hits == 1)
+                    else $error("lane %0d: weight write-back not within seven cycles of its read", LANE);
+                assert (!written[write_coef])
+                    else $error("lane %0d: weight word written twice in one pass", LANE);
+                assert (!key_valid || (write_key > last_key))
+                    else $error("lane %0d: weight address reused within the slot", LANE);
+            end
+            if (read_req && predict_pass) begin
+                assert (written[coef] && (write_log[coef] == access_tag))
+                    else $error("lane %0d: prediction read before the write-back of its weight", LANE);
+            end
+        end
+    end
+
+endmodule

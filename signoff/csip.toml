@@ -1,0 +1,28 @@
+# csip sign-off configuration; the specification's limits are in the included file
+include = "signoff/csip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/csip/1_synth.v"
+odb = "build/csip/6_final.odb"
+gds = "build/csip/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/csip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csip_shift.sdc"]
+
+# Scan ports stand in the RTL; the chains behind them are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so scan_out is rewired from its RTL tie-off"
