@@ -41,10 +41,13 @@ two-stage synchronizer and see its configuration handshake return to idle (four 
 plus four ``clk`` periods, 44.7 ns). The minimum low time of ``presetn`` is 50 ns, which covers the
 synchronizer and two cycles of ``pclk`` with margin.
 
-While the main domain is in reset, ``snap_ready`` and ``coef_valid`` are low, every clock gate of
-the domain is forced open so that gated flops see the reset, and every SRAM has ``ce_in`` and
-``we_in`` low. While the APB domain is in reset, ``apb_pready`` is low, so no APB transfer
-completes, and ``apb_prdata`` and ``apb_pslverr`` are zero.
+While the main domain is in reset, ``snap_ready`` and ``coef_valid`` are low from the first cycle
+of the domain reset, every clock gate of the domain is forced open so that gated flops see the
+reset, and every SRAM has ``ce_in`` and ``we_in`` low. The two exceptions are the clock gates of the
+handshake holding registers in each domain. They stay closed in reset, because the other domain
+may be sampling the word they hold, and those registers hold data only. While the APB domain is in reset, ``apb_pready`` is low, so no APB transfer
+completes, and ``apb_prdata`` and ``apb_pslverr`` are zero. A transfer whose setup phase falls in
+reset completes with one wait state after the reset ends.
 
 Reset of the main domain alone
    Every slot in flight is lost, the slot count returns to 0, and the main copy of the
@@ -231,7 +234,8 @@ dropped, snapshot 21 (whose ``snap_last`` ends the resynchronization) is counted
 slot 21, and snapshot 22 is accepted as slot 22 and predicted as slot 26.
 
 While ``ENABLE`` is 1, an early or missing ``snap_last`` sets the sticky ``STATUS.FRAME_ERR``
-and requests a history restart. While ``ENABLE`` is 0 the ingest keeps ``snap_ready`` high
+and requests a history restart. Slots dropped during a resynchronization raise no error of their
+own, so the example above sets FRAME_ERR once. The resynchronization runs whatever ``ENABLE`` is. While ``ENABLE`` is 0 the ingest keeps ``snap_ready`` high
 (outside reset), counts beats and slots by the same rules, and discards every beat, so that the
 channel estimator is never held up by a disabled predictor.
 
@@ -246,7 +250,9 @@ after stage C of slot n ends, because it writes the bank that stage C still read
 period is therefore B + max(A, C) plus pipeline fill.
 
 ``snap_ready`` is low between snapshots while the transpose banks still hold a slot that stage B
-has not read. Within a snapshot that stage A has started, ``snap_ready`` stays high.
+has not read. Within a snapshot that stage A has started, ``snap_ready`` stays high. While enabled,
+``snap_ready`` is also low for the one cycle after each slot ends, while the framing result is
+settled.
 
 At ``LANES`` = 4 the block sustains one snapshot every 6,144 cycles (7.1 us) when each snapshot's
 1,024 beats arrive within 5,000 cycles of its first beat (11,100 cycles at ``LANES`` = 2, 2,900 at
@@ -365,8 +371,10 @@ The main domain uses its configuration as follows.
   discarded at once and later beats are discarded. Slots already past stage A finish.
 * A transfer with RESTART = 1 discards a snapshot in progress in stage A at once and requests a
   history restart.
-* D0 and MU are sampled when a slot's beat 0 is accepted, and travel with the slot. A slot is
-  processed with the values it started with.
+* D0 and MU are sampled in the cycle after a slot's beat 0 is accepted, and travel with the
+  slot. A slot is processed with the values it started with.
+* A transfer that changes ENABLE or carries RESTART = 1 in the same cycle as one of a slot's beats
+  drops that slot.
 * A history restart is requested by the end of the domain reset, by ENABLE going from 0 to 1 in
   the main domain, by a transfer with RESTART = 1, by a framing error while enabled, and by a good
   slot whose D0 differs from that of the slots in the history.
@@ -376,7 +384,9 @@ History restart
 
 A restart clears every history and weight bank (256 cycles, all banks at once), sets the fill
 count and the history ring pointer to 0, and takes the D0 of the next good slot as the history's
-D0. The clear starts only when stages B and C of every earlier slot have ended, and the next
+D0. A good slot whose D0 differs from the history's is itself kept: the clear runs ahead of its
+stage B, and it becomes the first slot of the new history. Several requests that meet before one
+clear give one clear. The clear starts only when stages B and C of every earlier slot have ended, and the next
 slot's stage B waits until the clear is done. So a slot already in stage C is predicted from its
 full history, and no clear write meets a lane read. Stage A goes on during the clear.
 

@@ -1,6 +1,6 @@
 // CSI predictor top level
 module csip #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input  wire        clk,
     input  wire        pclk,

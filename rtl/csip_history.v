@@ -160,7 +160,15 @@ module csip_history #(
 
     // Checks on the static read schedule
     integer readers;
+    integer reader;
     integer check;
+
+    always @(*) begin
+        readers = 0;
+        for (reader = 0; reader < PAIRS; reader = reader + 1)
+            if (rd_en[reader] || x0_en[reader])
+                readers = readers + 1;
+    end
 
     always @(posedge clk) begin
         if (!rst) begin
@@ -168,13 +176,11 @@ module csip_history #(
                 assert (bank_users[check] <= 4'd1)
                     else $error("history bank %0d addressed by two lane pairs in one cycle", check);
             end
-            readers = 0;
             for (check = 0; check < PAIRS; check = check + 1) begin
-                if (rd_en[check] || x0_en[check])
-                    readers = readers + 1;
                 if (rd_en[check]) begin
                     assert (rd_age[4*check +: 4] < 4'd12)
-                        else $error("history read of pair %0d with age %0d", check, rd_age[4*check +: 4]);
+                        else $error("history read of pair %0d with age %0d", check,
+                                    rd_age[4*check +: 4]);
                 end
             end
             assert (!(clear_busy && (readers != 0 || wr_valid)))

@@ -4,7 +4,8 @@
 // time on a static 168-cycle schedule. An error pass forms e and P of each coefficient, then each
 // tap pair gets an update pass, which reads every weight word once and writes it back seven
 // cycles later, and a prediction pass, which reads the word back after that write. One complex
-// multiplier takes one product a cycle, so once a group has started it runs to its end.
+// multiplier takes one product a cycle, so once a group has started it runs to its end. The
+// finished predictions wait in the accumulator ring until the next group_start drains them.
 module csip_lane #(
     parameter LANE  = 0,
     parameter LANES = 4
@@ -37,6 +38,10 @@ module csip_lane #(
     localparam [1:0] ROTATE  = PAIR % 4;
     localparam [2:0] X0_SLOT = 3'd5 + PAIR;
     localparam [8:0] COUNT_M = COUNT;
+
+    // A group_start with base 255, which is no multiple of 7, starts no group and only drains
+    // the results of the last one.
+    wire group_go = group_start && (group_base != 8'd255);
 
     // Weight clear
     reg       clear_busy;
@@ -79,7 +84,7 @@ module csip_lane #(
             block  <= 3'd0;
             pos    <= 6'd0;
             base   <= 8'd0;
-        end else if (group_start) begin
+        end else if (group_go) begin
             active <= 1'b1;
             block  <= 3'd0;
             pos    <= 6'd0;
@@ -223,16 +228,26 @@ module csip_lane #(
         end
     end
 
-    assign busy = active || (|act_s);
+    // Result drain
+    reg       owed;
+    reg       drain_wanted;
+    reg       ring_full;
+    reg       draining;
+    reg [2:0] drain_count;
+    reg [6:0] final_valid;
 
-    // Datapath clock, open while a group is in flight
+    wire running = active || (|act_s) || draining;
+
+    assign busy = running || ring_full || drain_wanted;
+
+    // Datapath clock, open while a group is in flight or its results drain
     wire gclk;
 
     csip_clock_gate u_gate (
         .clk     (clk),
         .rst     (rst),
         .scan_en (scan_en),
-        .en      (group_start || busy),
+        .en      (group_go || running),
         .gclk    (gclk)
     );
 
@@ -321,8 +336,6 @@ module csip_lane #(
     reg        [34:0] power_acc;
     reg signed [18:0] step_re;
     reg signed [18:0] step_im;
-    reg signed [35:0] predict_sum_re;
-    reg signed [35:0] predict_sum_im;
 
     // The increment is u * 2^(1-s) = (u * 2^14) >>> (mu + L); the adder in stage 6 then
     // finishes the rounding. Clamping to 19 bits keeps the saturated result unchanged.
@@ -348,6 +361,7 @@ module csip_lane #(
     // a pass, so it needs neither a read multiplexer nor a write decoder.
     wire predict_step = act_s[5] && predict_s[5];
     wire predict_turn = predict_step && half_s[5];
+    wire group_final  = predict_turn && last_s[5] && (coef_s[5] == 3'd6);
 
     wire               head_clk;
     wire               ring_clk;
@@ -360,7 +374,7 @@ module csip_lane #(
         .clk     (clk),
         .rst     (rst),
         .scan_en (scan_en),
-        .en      (predict_step),
+        .en      (predict_step || draining),
         .gclk    (head_clk)
     );
 
@@ -368,7 +382,7 @@ module csip_lane #(
         .clk     (clk),
         .rst     (rst),
         .scan_en (scan_en),
-        .en      (predict_turn),
+        .en      (predict_turn || draining),
         .gclk    (ring_clk)
     );
 
@@ -378,8 +392,8 @@ module csip_lane #(
     wire signed [35:0] predict_new_im = predict_old_im + prod_im;
 
     always @(posedge head_clk) begin
-        head_re <= half_s[5] ? ring_re[35:0] : predict_new_re;
-        head_im <= half_s[5] ? ring_im[35:0] : predict_new_im;
+        head_re <= (half_s[5] || draining) ? ring_re[35:0] : predict_new_re;
+        head_im <= (half_s[5] || draining) ? ring_im[35:0] : predict_new_im;
     end
 
     always @(posedge ring_clk) begin
@@ -395,10 +409,6 @@ module csip_lane #(
         end
         step_re <= clamp19(shifted_re);
         step_im <= clamp19(shifted_im);
-        if (predict_step && last_s[5]) begin
-            predict_sum_re <= predict_new_re;
-            predict_sum_im <= predict_new_im;
-        end
     end
 
     // Stage 6: weight update, error rounding and log2 P, prediction rounding
@@ -436,8 +446,8 @@ module csip_lane #(
     wire signed [19:0] weight_sum_im = weight_twice_im + step_im + 20'sd1;
     wire [31:0]        weight_new = {sat16(weight_sum_im >>> 1), sat16(weight_sum_re >>> 1)};
 
-    wire signed [35:0] predict_round_re = (predict_sum_re + 36'sd4096) >>> 13;
-    wire signed [35:0] predict_round_im = (predict_sum_im + 36'sd4096) >>> 13;
+    wire signed [35:0] predict_round_re = (head_re + 36'sd4096) >>> 13;
+    wire signed [35:0] predict_round_im = (head_im + 36'sd4096) >>> 13;
 
     reg signed [22:0] error_round_re;
     reg signed [22:0] error_round_im;
@@ -457,15 +467,46 @@ module csip_lane #(
             error_round_im <= (error_acc_im + 36'sd4096) >>> 13;
             power_log      <= log2_floor(power_acc);
         end
-        if (valid_s[6] && predict_s[6] && last_s[6])
+        if (draining)
             res_data <= {sat16(predict_round_im), sat16(predict_round_re)};
     end
 
+    // After its last prediction product the ring holds the seven results, coefficient 0 at the
+    // head. A group_start means the merge has room for them, so the ring then turns once a
+    // cycle and each turn gives one result. The next group's first prediction product comes
+    // about 70 cycles after its start, long after the drain.
     always @(posedge clk) begin
-        if (rst)
-            res_valid <= 1'b0;
-        else
-            res_valid <= valid_s[6] && predict_s[6] && last_s[6];
+        if (rst) begin
+            owed         <= 1'b0;
+            drain_wanted <= 1'b0;
+            ring_full    <= 1'b0;
+            draining     <= 1'b0;
+            drain_count  <= 3'd0;
+            final_valid  <= 7'd0;
+            res_valid    <= 1'b0;
+        end else begin
+            if (group_start) begin
+                owed         <= group_go;
+                drain_wanted <= owed;
+            end
+            if (group_final)
+                ring_full <= 1'b1;
+            if (predict_turn && last_s[5])
+                final_valid <= {valid_s[5], final_valid[6:1]};
+            else if (draining)
+                final_valid <= {1'b0, final_valid[6:1]};
+            if (draining) begin
+                drain_count <= drain_count + 3'd1;
+                if (drain_count == 3'd6)
+                    draining <= 1'b0;
+            end else if (drain_wanted && ring_full && !group_start) begin
+                draining     <= 1'b1;
+                drain_count  <= 3'd0;
+                drain_wanted <= 1'b0;
+                ring_full    <= 1'b0;
+            end
+            res_valid <= draining && final_valid[0];
+        end
     end
 
     // Stage 7: e = x0 - rnd(acc, 13) and the update shift of the coefficient
@@ -498,6 +539,13 @@ module csip_lane #(
     integer check;
     integer hits;
 
+    always @(*) begin
+        hits = 0;
+        for (check = 1; check <= 7; check = check + 1)
+            if (read_log[check] == access_tag)
+                hits = hits + 1;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             for (entry = 1; entry <= 7; entry = entry + 1)
@@ -521,7 +569,7 @@ module csip_lane #(
             if (c_start) begin
                 key_valid  <= 1'b0;
                 group_next <= 9'd0;
-            end else if (group_start) begin
+            end else if (group_go) begin
                 group_next <= {1'b0, group_base} + 9'd7;
             end
         end
@@ -535,20 +583,21 @@ module csip_lane #(
                 else $error("lane %0d: weight or history access during the clear", LANE);
             assert (!(group_start && active && !((block == 3'd4) && (pos == 6'd27))))
                 else $error("lane %0d: group started before the previous one ended", LANE);
-            assert (!(group_start && !c_start && ({1'b0, group_base} != group_next)))
+            assert (!(group_go && !c_start && ({1'b0, group_base} != group_next)))
                 else $error("lane %0d: group base %0d out of order", LANE, group_base);
+            assert (!(group_start && (drain_wanted || draining)))
+                else $error("lane %0d: group started before the previous results drained", LANE);
+            assert (!(draining && (predict_step || group_final)))
+                else $error("lane %0d: result drain met a prediction product", LANE);
             if (read_req || write_req) begin
-                assert ((access_m < COUNT_M) && (spec_addr == access_addr) && (spec_bank == access_bank))
+                assert ((access_m < COUNT_M) && (spec_addr == access_addr)
+                        && (spec_bank == access_bank))
                     else $error("lane %0d: weight address %0d bank %0d is not the one of m %0d",
                                 LANE, access_addr, access_bank, access_m);
             end
             if (write_req) begin
-                hits = 0;
-                for (check = 1; check <= 7; check = check + 1)
-                    if (read_log[check] == access_tag)
-                        hits = hits + 1;
                 assert (hits == 1)
-                    else $error("lane %0d: weight write-back not within seven cycles of its read", LANE);
+                    else $error("lane %0d: write-back not within seven cycles of its read", LANE);
                 assert (!written[write_coef])
                     else $error("lane %0d: weight word written twice in one pass", LANE);
                 assert (!key_valid || (write_key > last_key))
@@ -556,7 +605,7 @@ module csip_lane #(
             end
             if (read_req && predict_pass) begin
                 assert (written[coef] && (write_log[coef] == access_tag))
-                    else $error("lane %0d: prediction read before the write-back of its weight", LANE);
+                    else $error("lane %0d: prediction read before its write-back", LANE);
             end
         end
     end

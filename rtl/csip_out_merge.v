@@ -2,8 +2,9 @@
 //
 // The lanes run in lockstep, so a result of every lane arrives in the same cycle; we store the
 // LANES results as one row, and the output reads a row beat by beat in lane order, which makes c
-// simply the beat count of the slot. A group of seven coefficients may start only when seven rows
-// (fewer in the last group) are reserved, because the lanes cannot stall once a group runs.
+// simply the beat count of the slot. A lane keeps a finished group's results in its accumulator
+// ring until the next group_start, so every group_start reserves the rows of the group before it,
+// and a closing group_start with base 255 drains the slot's last group.
 module csip_out_merge #(
     parameter LANES = 4
 ) (
@@ -26,7 +27,7 @@ module csip_out_merge #(
 
     // Lane 0 has the most coefficients, so its count sets the number of rows and groups.
     localparam COUNT = 511 / LANES + 1;
-    localparam ROWS  = 14;
+    localparam ROWS  = 7;
 
     localparam [8:0] COUNT_M = COUNT;
     localparam [4:0] ROWS_N  = ROWS;
@@ -36,25 +37,29 @@ module csip_out_merge #(
     reg [8:0] next_base;
     reg [7:0] gap;
     reg [4:0] committed;
+    reg [4:0] owed_rows;
+    reg       closed;
 
-    wire [8:0] remaining     = COUNT_M - next_base;
-    wire [4:0] group_rows    = (remaining >= 9'd7) ? 5'd7 : remaining[4:0];
-    wire       groups_left   = (next_base < COUNT_M);
-    wire       room          = (ROWS_N - committed) >= group_rows;
-    wire       start_group   = slot_active && groups_left && (gap == 8'd0) && !group_start && room;
-    wire       lanes_idle    = !(|lane_busy);
-    wire       finish_slot   = slot_active && !groups_left && (gap == 8'd0) && !group_start && lanes_idle;
+    wire [8:0] remaining   = COUNT_M - next_base;
+    wire [4:0] group_rows  = (remaining >= 9'd7) ? 5'd7 : remaining[4:0];
+    wire       groups_left = (next_base < COUNT_M);
+    wire       room        = (ROWS_N - committed) >= owed_rows;
+    wire       may_start   = slot_active && (gap == 8'd0) && !group_start && room;
+    wire       start_group = may_start && groups_left;
+    wire       close_slot  = may_start && !groups_left && !closed;
+    wire       lanes_idle  = !(|lane_busy);
+    wire       finish_slot = slot_active && closed && !group_start && lanes_idle;
 
     // Row store, a shift FIFO with its head in row 0
     localparam ROW_W = 32 * LANES;
 
     wire [ROW_W*ROWS-1:0] rows;
     reg  [ROWS-1:0]       row_valid;
-    reg                 head_done;
-    reg  [2:0]          read_lane;
-    reg  [8:0]          beat;
+    reg                   head_done;
+    reg  [2:0]            read_lane;
+    reg  [8:0]            beat;
 
-    wire            row_write = res_valid[0];
+    wire            row_write  = res_valid[0];
     wire            head_ready = row_valid[0] && !head_done;
     wire [ROWS-1:0] row_load;
     wire [ROWS-1:0] row_leave;
@@ -84,30 +89,41 @@ module csip_out_merge #(
             group_start <= 1'b0;
             group_base  <= 8'd0;
             c_done      <= 1'b0;
+            owed_rows   <= 5'd0;
+            closed      <= 1'b0;
         end else begin
-            group_start <= start_group;
+            group_start <= start_group || close_slot;
             c_done      <= finish_slot;
+            if (start_group || close_slot) begin
+                group_base <= start_group ? next_base[7:0] : 8'd255;
+                owed_rows  <= start_group ? group_rows : 5'd0;
+            end
             if (start_group) begin
-                group_base <= next_base[7:0];
-                next_base  <= next_base + 9'd7;
-                gap        <= 8'd167;
+                next_base <= next_base + 9'd7;
+                gap       <= 8'd167;
             end else if (gap != 8'd0) begin
                 gap <= gap - 8'd1;
             end
+            if (close_slot)
+                closed <= 1'b1;
             if (c_start) begin
                 slot_active <= 1'b1;
                 next_base   <= 9'd0;
+                closed      <= 1'b0;
             end else if (finish_slot) begin
                 slot_active <= 1'b0;
             end
         end
     end
 
+    wire [4:0] rows_reserved = (start_group || close_slot) ? owed_rows : 5'd0;
+    wire [4:0] rows_freed    = row_done ? 5'd1 : 5'd0;
+
     always @(posedge clk) begin
         if (rst)
             committed <= 5'd0;
         else
-            committed <= committed + (start_group ? group_rows : 5'd0) - (row_done ? 5'd1 : 5'd0);
+            committed <= committed + rows_reserved - rows_freed;
     end
 
     // A row moves down when the row below is empty or moving, so every row has a single source
@@ -149,8 +165,6 @@ module csip_out_merge #(
         end
     endgenerate
 
-    integer row_index;
-
     always @(posedge clk) begin
         if (rst) begin
             row_valid <= {ROWS{1'b0}};
@@ -158,8 +172,7 @@ module csip_out_merge #(
             read_lane <= 3'd0;
             beat      <= 9'd0;
         end else begin
-            for (row_index = 0; row_index < ROWS; row_index = row_index + 1)
-                row_valid[row_index] <= row_load[row_index] || (row_valid[row_index] && !row_leave[row_index]);
+            row_valid <= row_load | (row_valid & ~row_leave);
             head_done <= row_done;
             if (row_done)
                 read_lane <= 3'd0;
@@ -171,6 +184,8 @@ module csip_out_merge #(
     end
 
     // Slot queue
+    wire slot_leaves = load_pre && (beat == 9'd511);
+
     always @(posedge clk) begin
         if (rst) begin
             slot_write <= 1'b0;
@@ -179,9 +194,9 @@ module csip_out_merge #(
         end else begin
             if (c_start)
                 slot_write <= !slot_write;
-            if (load_pre && (beat == 9'd511))
+            if (slot_leaves)
                 slot_read <= !slot_read;
-            slot_count <= slot_count + (c_start ? 2'd1 : 2'd0) - ((load_pre && (beat == 9'd511)) ? 2'd1 : 2'd0);
+            slot_count <= slot_count + (c_start ? 2'd1 : 2'd0) - (slot_leaves ? 2'd1 : 2'd0);
         end
     end
 
@@ -230,12 +245,15 @@ module csip_out_merge #(
     integer rows_held;
     integer held_index;
 
+    always @(*) begin
+        rows_held = head_ready ? 1 : 0;
+        for (held_index = 1; held_index < ROWS; held_index = held_index + 1)
+            if (row_valid[held_index])
+                rows_held = rows_held + 1;
+    end
+
     always @(posedge clk) begin
         if (!rst) begin
-            rows_held = head_ready ? 1 : 0;
-            for (held_index = 1; held_index < ROWS; held_index = held_index + 1)
-                if (row_valid[held_index])
-                    rows_held = rows_held + 1;
             for (lane = 1; lane < LANES; lane = lane + 1) begin
                 assert (!res_valid[lane] || res_valid[0])
                     else $error("lane %0d result without lane 0", lane);
