@@ -221,21 +221,40 @@ module csip_delay_dft (
                                                      : stage2_head_re + stage2_head_im;
             end
 
-            reg signed [34:0] product_total;
-            reg signed [33:0] product_im;
-            reg signed [33:0] product_re;
+            // Each product is split on the twiddle into a signed high byte and
+            // an unsigned low byte, and the halves meet in the rotation sum.
+            // A whole product in one stage left no margin at SS.
+            wire signed [7:0] cos_high        = twiddle_cos[15:8];
+            wire signed [8:0] cos_low         = {1'b0, twiddle_cos[7:0]};
+            wire signed [7:0] difference_high = twiddle_difference[15:8];
+            wire signed [8:0] difference_low  = {1'b0, twiddle_difference[7:0]};
+            wire signed [7:0] sum_high        = twiddle_sum[15:8];
+            wire signed [8:0] sum_low         = {1'b0, twiddle_sum[7:0]};
+
+            reg signed [26:0] total_high;
+            reg signed [27:0] total_low;
+            reg signed [25:0] im_high;
+            reg signed [26:0] im_low;
+            reg signed [25:0] re_high;
+            reg signed [26:0] re_low;
             reg signed [18:0] twiddled_re;
             reg signed [18:0] twiddled_im;
 
-            wire signed [34:0] rotated_re = product_total - product_im + 35'sd8192;
-            wire signed [34:0] rotated_im = product_total - product_re + 35'sd8192;
+            wire signed [34:0] total_upper = $signed({total_high, 8'd0});
+            wire signed [34:0] im_upper    = $signed({im_high, 8'd0});
+            wire signed [34:0] re_upper    = $signed({re_high, 8'd0});
+            wire signed [34:0] rotated_re  = total_upper + total_low - im_upper - im_low + 35'sd8192;
+            wire signed [34:0] rotated_im  = total_upper + total_low - re_upper - re_low + 35'sd8192;
 
             always @(posedge gclk) begin
-                product_total <= stage2_out_total * twiddle_cos;
-                product_im    <= stage2_out_im * twiddle_difference;
-                product_re    <= stage2_out_re * twiddle_sum;
-                twiddled_re   <= rotated_re[32:14];
-                twiddled_im   <= rotated_im[32:14];
+                total_high  <= stage2_out_total * cos_high;
+                total_low   <= stage2_out_total * cos_low;
+                im_high     <= stage2_out_im * difference_high;
+                im_low      <= stage2_out_im * difference_low;
+                re_high     <= stage2_out_re * sum_high;
+                re_low      <= stage2_out_re * sum_low;
+                twiddled_re <= rotated_re[32:14];
+                twiddled_im <= rotated_im[32:14];
             end
 
             // Delay 4, radix 2

@@ -298,33 +298,68 @@ module csip_lane #(
     wire signed [15:0] b_re = sample_q[15:0];
     wire signed [15:0] b_im = sample_q[31:16];
 
-    reg signed [31:0] prod_rr;
-    reg signed [31:0] prod_ii;
-    reg signed [31:0] prod_ri;
-    reg signed [31:0] prod_ir;
-    reg signed [31:0] square_re;
-    reg signed [31:0] square_im;
+    // Each 16x16 product is split on the second operand into a signed high
+    // byte and an unsigned low byte, and the halves are summed in stage 4.
+    // A whole product in one stage missed the clock at SS by about 100 ps.
+    wire signed [7:0] b_re_high = b_re[15:8];
+    wire signed [7:0] b_im_high = b_im[15:8];
+    wire signed [8:0] b_re_low  = {1'b0, b_re[7:0]};
+    wire signed [8:0] b_im_low  = {1'b0, b_im[7:0]};
+
+    reg signed [23:0] part_rr_high;
+    reg signed [24:0] part_rr_low;
+    reg signed [23:0] part_ii_high;
+    reg signed [24:0] part_ii_low;
+    reg signed [23:0] part_ri_high;
+    reg signed [24:0] part_ri_low;
+    reg signed [23:0] part_ir_high;
+    reg signed [24:0] part_ir_low;
+    reg signed [23:0] part_square_re_high;
+    reg signed [24:0] part_square_re_low;
+    reg signed [23:0] part_square_im_high;
+    reg signed [24:0] part_square_im_low;
 
     always @(posedge gclk) begin
-        prod_rr   <= a_re * b_re;
-        prod_ii   <= a_im * b_im;
-        prod_ri   <= a_re * b_im;
-        prod_ir   <= a_im * b_re;
-        square_re <= b_re * b_re;
-        square_im <= b_im * b_im;
+        part_rr_high        <= a_re * b_re_high;
+        part_rr_low         <= a_re * b_re_low;
+        part_ii_high        <= a_im * b_im_high;
+        part_ii_low         <= a_im * b_im_low;
+        part_ri_high        <= a_re * b_im_high;
+        part_ri_low         <= a_re * b_im_low;
+        part_ir_high        <= a_im * b_re_high;
+        part_ir_low         <= a_im * b_re_low;
+        part_square_re_high <= b_re * b_re_high;
+        part_square_re_low  <= b_re * b_re_low;
+        part_square_im_high <= b_im * b_im_high;
+        part_square_im_low  <= b_im * b_im_low;
     end
 
     // Stage 4: complex product and |x|^2
+    wire signed [32:0] upper_rr = $signed({part_rr_high[23], part_rr_high, 8'd0});
+    wire signed [32:0] sum_rr = upper_rr + part_rr_low;
+    wire signed [32:0] upper_ii = $signed({part_ii_high[23], part_ii_high, 8'd0});
+    wire signed [32:0] sum_ii = upper_ii + part_ii_low;
+    wire signed [32:0] upper_ri = $signed({part_ri_high[23], part_ri_high, 8'd0});
+    wire signed [32:0] sum_ri = upper_ri + part_ri_low;
+    wire signed [32:0] upper_ir = $signed({part_ir_high[23], part_ir_high, 8'd0});
+    wire signed [32:0] sum_ir = upper_ir + part_ir_low;
+    wire signed [32:0] upper_square_re = $signed({part_square_re_high[23], part_square_re_high, 8'd0});
+    wire signed [32:0] sum_square_re = upper_square_re + part_square_re_low;
+    wire signed [32:0] upper_square_im = $signed({part_square_im_high[23], part_square_im_high, 8'd0});
+    wire signed [32:0] sum_square_im = upper_square_im + part_square_im_low;
+
     reg signed [32:0] prod_re;
     reg signed [32:0] prod_im;
     reg        [31:0] power_term;
     reg        [63:0] update_w;
     reg        [5:0]  shift_q;
 
+    wire signed [32:0] square_sum = sum_square_re + sum_square_im;
+
     always @(posedge gclk) begin
-        prod_re    <= prod_rr + prod_ii;
-        prod_im    <= prod_ri - prod_ir;
-        power_term <= square_re[31:0] + square_im[31:0];
+        prod_re    <= sum_rr + sum_ii;
+        prod_im    <= sum_ri - sum_ir;
+        power_term <= square_sum[31:0];
         shift_q    <= shift_mem[coef_s[4]];
         if (update_s[4] && !half_s[4])
             update_w <= weight_q;

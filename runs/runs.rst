@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow. Figures come from the tool's own reports of that run. Timing
+before placement is an unplaced check with ideal clocks at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um²)
+     - record
+   * - s1
+     - 377a1ae
+     - synthesis, ``LANES`` = 4
+     - −162 (unplaced)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,907
+     - synth-lanes
+   * - s2
+     - 6b55c1c
+     - synthesis, ``LANES`` = 2
+     - −107 (unplaced)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,489
+     - synth-lanes
+   * - s3
+     - split products
+     - synthesis
+     - −101 (unplaced)
+     - −3,666
+     - n/a
+     - n/a
+     - n/a
+     - 11,614
+     - synth-lanes
+   * - s4
+     - split products, ``ABC_AREA`` = 1
+     - synthesis
+     - +369 (unplaced)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 11,914
+     - synth-lanes
