@@ -35,7 +35,7 @@ First round
      - APB accepts writes at once; a dirty flag and a four-phase transfer from a stable holding
        register; the main side acknowledges at once; the APB side resends after the main domain
        leaves reset and sends reset values after its own reset.
-     - bench run ``test=resets``
+     - bench runs ``test=reset_main`` and ``test=reset_apb``
    * - R3
      - A partial or misframed snapshot is never recovered: beats 0 to 499 followed by a new
        snapshot shift every later slot by 500 beats, and an early ``snap_last`` sends stale
@@ -65,7 +65,7 @@ First round
      - high
      - Weights with 13 fraction bits and a shift of μ + ⌊log2 P⌋ − 13, left where negative, with
        rounding and saturation.
-     - bench run ``test=doppler``; model self-test
+     - bench run ``test=workload`` (prediction error falls by the stated factor); model self-test
    * - R7
      - Two taps per weight word collide on the single port: a per-tap read-modify-write needs a
        read and a write in one cycle, and the second tap's write undoes the first.
@@ -135,7 +135,7 @@ Second round
      - high
      - The minimum ``rst_n`` low time is 50 ns, which covers the ``pclk`` synchronizer and a
        handshake return.
-     - bench run ``test=resets`` at the minimum length
+     - bench runs ``test=reset_main`` and ``test=reset_apb`` at the minimum length
    * - S3
      - A disable quickly followed by an enable is lost when both writes land during one
        transfer, so the predictor does not restart.

@@ -1,0 +1,220 @@
+Testbench and test plan
+=======================
+
+The top-level testbench ``csip_tb`` checks the block at its ports against a reference written
+from the specification. It instantiates ``csip`` once, as ``dut``, with its default parameters,
+and it learns ``LANES`` from the ID register. It drives the snapshot stream, the output ready and
+the APB port, and it toggles both resets, but it never looks inside the design. Every run is
+self-checking and ends with ``BENCH PASS`` as its last line, or stops at the first failure with
+``BENCH FAIL`` and the reason.
+
+Structure
+---------
+
+The bench has two files. ``tb/csip_ref_pkg.sv`` holds the reference: the quantized twiddles, the
+radix-2² beam DFT and the delay DFT with every R14 rounding in the order of the specification's
+Arithmetic section, the D0 window, the NLMS step, and a ``predictor`` class that keeps the
+twelve-slot history and the weights of all 512 coefficients and restarts them. It also holds the
+stimulus, a few plane waves with their own beam, delay and Doppler shift plus uniform noise.
+``tb/csip_tb.sv`` holds the clocks, the drivers, the monitors and the runs.
+
+The reference works at transaction level. An ingest model follows the beats that the block
+accepts, counts beats and slots by the framing rules, and decides at the end of each slot whether
+it is good. A good slot goes through the reference predictor with the D0 and MU that the main
+domain held at its beat 0, and its 512 expected beats join a queue. The output monitor takes the
+block's beats against the head of that queue as a set: each beat must carry the due slot number
+(the snapshot's plus 4), zeros in bits 47:41, a coefficient index not yet seen in that slot and
+exactly the reference value, and ``coef_last`` must come on the 512th beat and on no other. A beat
+of the next slot before the current one is complete fails, and so does any beat when nothing is
+due.
+
+The bench keeps a shadow of the APB registers and a copy of the configuration that the main
+domain holds. A write changes the shadow at once, and the main copy takes the shadow 40 ``pclk``
+cycles after the last write, or after either reset ends. The runs never start or end a slot inside
+that window, and the bench fails if they do, because the specification gives no bound on the
+transfer time. Restart requests (ENABLE going to 1, a transfer with RESTART, a framing error while
+enabled, a good slot with a new D0, the end of a main-domain reset) are applied to the reference
+in slot order, which is the order the specification gives them.
+
+Every run also checks these rules on every cycle after the first reset:
+
+* ``snap_ready`` and ``coef_valid`` are low while the main domain is in reset, and ``apb_pready``,
+  ``apb_prdata`` and ``apb_pslverr`` are low while the APB domain is in reset. The bench follows
+  each domain reset with its own two-stage copy of the synchronizer, so the check starts two edges
+  after the raw reset falls and ends two edges after it rises.
+* ``coef_valid``, ``coef_data`` and ``coef_last`` hold until the beat is taken.
+* ``snap_ready`` stays high within a good snapshot once its beat 0 is taken, and always while the
+  predictor is disabled.
+* Every APB transfer completes with zero wait states outside reset, and every read of CTRL,
+  WINDOW, STEP and ID returns the shadow value. Unmapped and unaligned addresses and writes to ID
+  must give ``apb_pslverr``.
+* STATUS has zeros in its unused bits, FRAME_ERR matches the shadow once settled, and while the
+  main domain is in reset MAIN_RESET is 1 and BUSY, FILL and SLOT are 0. After a drain STATUS
+  must show BUSY = 0, the reference's FILL and the slot number of the last good slot.
+
+Any ``$error`` or failed assertion in the RTL also fails the run.
+
+Every input changes 50 ps after the clock edge that launches it, and outputs are sampled at the
+falling edge. Verilator resumes a bench process after the design's nonblocking updates of the same
+edge, so this keeps the bench clear of races with the design in both directions.
+
+Each run starts from a random state. Every input is random for 20 to 80 cycles, and then both
+resets fall together for exactly 50 ns, at a time at least 120 ps from any edge of either clock.
+The bench judges nothing before that reset.
+
+Runs
+----
+
+The ``clk`` period comes from ``+period_ns`` (1.16257 ns in every run) and ``pclk`` runs at 10 ns
+with a random phase. Cycle counts are at ``LANES`` = 2, where the steady period is 7,304 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - run
+     - drives
+     - checks
+     - review findings
+   * - ``test=workload``
+     - 40 snapshots back to back from three plane waves with Doppler shifts of 0.031, −0.047 and
+       0.072 cycles a slot and noise of ±24 LSB, D0 = 0, MU = 3, ``coef_ready`` always high
+     - bit-exact output; ``FIGURE slot_cycles`` over slots 3 to 39 against 24,576/``LANES``;
+       ``FIGURE lanes``; the prediction error falls by at least 5.0 between slots 4 to 7 and
+       32 to 35; STATUS with FILL = 12 after the drain
+     - R6, R8
+   * - ``test=slow_source``
+     - six snapshots, each spread evenly over 5,000 cycles from its first beat (11,100 at
+       ``LANES`` = 2, 2,900 at 6)
+     - ``FIGURE slot_cycles`` against 24,576/``LANES``; bit-exact output
+     - R8
+   * - ``test=backpressure``
+     - 14 snapshots with 15% input gaps; ``coef_ready`` low for 100 to 800 cycles at a time,
+       between bursts of 20 to 250 cycles that are 90% high
+     - nothing lost, repeated or changed; output held while not taken
+     - S5
+   * - ``test=framing``
+     - ``snap_last`` early (on beat 600), late (on beat 1,029), missing (then the next snapshot
+       ends the resynchronization), each while an earlier slot is in stage C and followed by good
+       slots; a stall at beat 500 followed by a disable, the rest of the snapshot, and enable
+     - dropped slots and slot numbers of later predictions; restart of the history (predictions
+       zero again); FRAME_ERR set, then cleared by W1C; FILL after each case
+     - R3, S1, S4
+   * - ``test=config``
+     - 65,530 one-beat frames while disabled, so the history spans the 16-bit slot wrap; then MU
+       change, D0 change, D0 written with its old value, ENABLE off and on, a disable and enable
+       back to back, and the same pair while a STEP write is still being transferred
+     - predicted slot numbers across the wrap; a restart exactly where the specification asks
+       for one (D0 change, ENABLE 0 to 1, RESTART) and none elsewhere; bit-exact output
+     - R5, S3
+   * - ``test=reset_main``
+     - ``rst_n`` alone for 50 ns while a slot is in mid-ingest and another leaves, with beat 0 of
+       a new snapshot offered in the first cycle after it; ``rst_n`` falling 0 to 8 ``pclk``
+       periods after a WINDOW and CTRL write (16 points a half period apart, ENABLE alternating);
+       programming while ``rst_n`` is held low
+     - slots in flight lost, slot count from 0, the main copy equal to the APB registers after
+       the resend, STATUS while in reset; bit-exact output with the D0 and MU written during the
+       reset
+     - R2, S2
+   * - ``test=reset_apb``
+     - ``presetn`` alone for 50 ns with slots in flight and an APB read in the first cycle after
+       it; ``presetn`` falling 0 to 8 ``pclk`` periods after a STEP write (16 points); both resets
+       together in mid-traffic with both first-cycle accesses
+     - APB registers at reset values, the main domain disabled by the reset values while the
+       slots past stage A finish; bit-exact output after reprogramming
+     - R2, S2
+   * - ``test=apb``
+     - unmapped and unaligned addresses, writes to ID, every byte strobe pattern that matters,
+       back-to-back transfers, W1C of FRAME_ERR with and without ``apb_pstrb[0]``, STATUS reads
+       during traffic and while ``rst_n`` is low
+     - ``apb_pslverr`` and read data of every access; BUSY seen during traffic; FRAME_ERR kept
+       through a main-domain reset and cleared during it
+     - R2
+
+The weight-bank hazards of R7 and the SRAM use of S1 are checked by assertions in the RTL, which
+fire in every run. R1 is covered by the four-state reset simulation, and R4 by the test of the
+RTL against the model at every ``LANES``.
+
+Figures and timing
+------------------
+
+On the RTL at ``LANES`` = 2 the runs gave these results (``+verilator+seed+1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk cycles
+     - CPU seconds
+     - figures
+   * - ``test=workload``
+     - 294,296
+     - 1.9
+     - slot_cycles 7,304, lanes 2, error 0.4505 to 0.0047 (factor 96)
+   * - ``test=slow_source``
+     - 80,286
+     - 0.6
+     - slot_cycles 12,154 against 12,288
+   * - ``test=backpressure``
+     - 170,355
+     - 1.1
+     -
+   * - ``test=framing``
+     - 164,287
+     - 1.2
+     -
+   * - ``test=config``
+     - 258,599
+     - 1.6
+     -
+   * - ``test=reset_main``
+     - 207,850
+     - 1.0
+     -
+   * - ``test=reset_apb``
+     - 203,547
+     - 1.1
+     -
+   * - ``test=apb``
+     - 37,084
+     - 0.2
+     -
+
+The eight runs take about 8.6 s of CPU time together. The convergence factor of the workload run
+is far above the reference model's 5.0 on its own channel, because our channel has less noise for
+its amplitude. The check uses the model's windows and its threshold.
+
+Readings of the specification
+-----------------------------
+
+* A configuration transfer that a main-domain reset cuts can complete in the first cycles after
+  the reset ends, so a snapshot whose beat 0 is taken then may run with the new configuration or
+  be dropped. The bench accepts both outcomes for that one slot (its predictions are zero either
+  way, since the history is empty) and does not compare FILL and SLOT until the next reset.
+  Without a transfer in flight, such a slot must be dropped.
+* A restart request clears the history as soon as the earlier slots are done, so FILL reads 0
+  after a framing error even before the next good slot.
+* A good slot that carries a new D0 restarts the history and becomes its first slot.
+* The late ``snap_last`` on beat 1,029 gives two framing errors (the missing one on beat 1,023
+  and the early one that ends the resynchronization).
+* ``snap_ready`` may rise one cycle after the main domain leaves reset. While the predictor is
+  disabled the bench requires it high from the second cycle on.
+
+Running it
+----------
+
+The runs are named by their plusargs, ``+test=NAME``, and ``+slots=N`` changes the length of the
+workload, slow-source and backpressure runs. A run builds and starts like this::
+
+    verilator --binary --timing --assert -j 3 -Wno-fatal --top-module csip_tb \
+        rtl/*.v tb/models/*.v tb/csip_ref_pkg.sv tb/csip_tb.sv
+    obj_dir/Vcsip_tb +test=framing +period_ns=1.16257
+
+The package must come before ``tb/csip_tb.sv`` on the command line. The watchdog stops a run after
+3,000,000 ``clk`` cycles (``+watchdog=N`` changes it), and every wait for output has its own
+limit.
+
+We saw the bench fail on bad input in three ways: a reference with the NLMS shift one too small,
+and one with the D0 window moved by one tap, both failed the workload run at the first nonzero
+prediction (slot 8, coefficient 0), and a stand-in design whose ``snap_ready`` ignored the reset
+failed the APB run at the first reset.
