@@ -6,7 +6,8 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/csip.toml
 
--include flow/flow.mk
+include flow/flow.mk
+include flow/back.mk
 
 .PHONY: help ci test test-model test-lanes test-xcheck test-scan bench signoff signoff-early handoff
 
@@ -32,3 +33,13 @@ bench:
 
 ci:
 	bash .ci/tests.sh
+
+# Constraints and taps of the globally placed, stitched database
+signoff-early: global-place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early build/csip/stitched.odb
+
+# Every level from a clean checkout to GDS and the hand-off views, then the
+# sign-off run and the project's own checks
+signoff: handoff
+	$(MAKE) --no-print-directory check-own
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -1,5 +1,5 @@
 Control: ingest, sequencer, register file and crossings
-======================================================
+=======================================================
 
 The control logic of csip has four units. The ingest (``csip_ingest``) takes the snapshot stream,
 counts beats and slots, checks the framing and passes the beats of live slots to the beam DFT. The
@@ -78,7 +78,7 @@ rules.
 
 A slot that is dropped while the ingest resynchronizes raises no framing error of its own, since
 the error that started the resynchronization has already set FRAME_ERR and requested the restart.
-In the specification's example, slot 20 gives one framing error and slot 21 gives none.
+In the example in the interface specification, section Framing and slot numbers, slot 20 gives one framing error and slot 21 gives none.
 
 The slot count s advances at every slot end, good or not, and the slot number of a slot is the
 value of s when its beat 0 leaves the input register.
@@ -266,10 +266,11 @@ seen by the main domain to be acknowledged and released before the next launch.
 Reset timing at the ports
 -------------------------
 
-``snap_ready`` is a flop cleared by ``rst``. With ``rst_n`` falling just before clock edge 1,
-``rst`` is high after edge 2 and ``snap_ready`` is low after edge 3. A beat taken at edge 3 belongs
-to a slot that the reset discards. After ``rst`` falls, ``snap_ready`` can rise one cycle later,
-when the ingest is already out of reset. The APB outputs are gated by ``prst`` directly and are at
+``snap_ready`` is a flop cleared by ``rst``, and the top level also masks the port with ``rst``.
+With ``rst_n`` falling just before clock edge 1, ``rst`` is high after edge 2, and ``snap_ready``
+is low from then on, so no beat is taken while the domain is in reset. ``coef_valid`` is masked the
+same way. After ``rst`` falls, ``snap_ready`` can rise one cycle later, when the ingest is already
+out of reset. The APB outputs are gated by ``prst`` directly and are at
 rest in every cycle of the APB reset.
 
 Four-state check

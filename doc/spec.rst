@@ -9,390 +9,105 @@ history. ``LANES`` predictor lanes run an order-8 complex NLMS predictor on each
 emit the prediction for four slots ahead. The block is one flat level on ASAP7 with 24 macros of
 fakeram_256x64, built from the yield-approved cell list.
 
-This document is the contract between the units, the reference model and the testbench. Every
-arithmetic rule below is bit-exact, and the reference model follows it bit for bit.
+This is the plan of the block and the contract between its units, the reference model and the
+testbench. What is seen at the ports and registers is given in the interface specification, and
+what the chip must provide in the integration notes. Every arithmetic rule below is bit-exact,
+and the reference model follows it bit for bit.
 
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - signal
-     - description
-   * - ``clk``
-     - main clock, 860.16 MHz (period 1,162.57 ps)
-   * - ``pclk``
-     - APB clock, 100 MHz, asynchronous to ``clk``
-   * - ``rst_n``
-     - main-domain reset, active low, asynchronous input
-   * - ``presetn``
-     - APB-domain reset, active low, asynchronous input
-
-Both domains use synchronous resets, because no ASAP7 scan flop has an asynchronous reset. Each raw
-reset passes a two-stage synchronizer clocked by its own domain, and the synchronizer output,
-inverted, is the domain reset (``rst`` on ``clk``, ``prst`` on ``pclk``, both active high). The
-domain reset is asserted two clock edges after the raw reset falls and released two edges after it
-rises. The clock of a domain must run while its reset is low.
-
-The minimum low time of ``rst_n`` is 50 ns. That covers the two synchronizer stages and two cycles
-of ``clk``, and also lets the APB side sample the main domain's reset level through its own
-two-stage synchronizer and see its configuration handshake return to idle (four ``pclk`` periods
-plus four ``clk`` periods, 44.7 ns). The minimum low time of ``presetn`` is 50 ns, which covers the
-synchronizer and two cycles of ``pclk`` with margin.
-
-While the main domain is in reset, ``snap_ready`` and ``coef_valid`` are low from the first cycle
-of the domain reset, every clock gate of the domain is forced open so that gated flops see the
-reset, and every SRAM has ``ce_in`` and ``we_in`` low. The two exceptions are the clock gates of the
-handshake holding registers in each domain. They stay closed in reset, because the other domain
-may be sampling the word they hold, and those registers hold data only. While the APB domain is in reset, ``apb_pready`` is low, so no APB transfer
-completes, and ``apb_prdata`` and ``apb_pslverr`` are zero. A transfer whose setup phase falls in
-reset completes with one wait state after the reset ends.
-
-Reset of the main domain alone
-   Every slot in flight is lost, the slot count returns to 0, and the main copy of the
-   configuration returns to its reset values. When the domain reset ends, the history and weight
-   banks are cleared (256 cycles) and the history fill starts again. The APB file keeps its
-   registers. It sees the main domain in reset (``STATUS.MAIN_RESET`` = 1), and when the main
-   domain leaves reset it sends its whole configuration again, so both copies agree.
-
-Reset of the APB domain alone
-   The APB registers return to their reset values. When ``prst`` ends, the APB side sends the
-   reset values to the main domain (``ENABLE`` = 0), so the main domain stops accepting new
-   snapshots while slots already past stage A finish.
-
-Ports
------
+Units and pipeline
+------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 50 12 16
 
-   * - port
-     - dir
-     - width
-     - clock
-     - description
-   * - ``clk``, ``pclk``
-     - in
-     - 1
+   * - unit
+     - function
+     - memories
+     - rate
+   * - ``csip_ingest``
+     - input register, beat and slot count, framing check against ``snap_last``
      -
-     - clocks
-   * - ``rst_n``, ``presetn``
-     - in
-     - 1
+     - one beat a cycle
+   * - ``csip_beam_dft``
+     - two streaming 16-point DFTs (radix 2², one per polarization), constant twiddles
      -
-     - resets, active low
-   * - ``snap_valid``
-     - in
-     - 1
-     - clk
-     - snapshot beat valid
-   * - ``snap_ready``
-     - out
-     - 1
-     - clk
-     - snapshot beat accepted when ``snap_valid`` and ``snap_ready`` are both 1
-   * - ``snap_data``
-     - in
-     - 64
-     - clk
-     - two complex samples
-   * - ``snap_last``
-     - in
-     - 1
-     - clk
-     - last beat of a snapshot (beat 1,023)
-   * - ``coef_valid``
-     - out
-     - 1
-     - clk
-     - coefficient beat valid
-   * - ``coef_ready``
-     - in
-     - 1
-     - clk
-     - coefficient beat taken when ``coef_valid`` and ``coef_ready`` are both 1
-   * - ``coef_data``
-     - out
-     - 64
-     - clk
-     - predicted coefficient with its slot and index
-   * - ``coef_last``
-     - out
-     - 1
-     - clk
-     - last coefficient of a slot
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
-     - in
-     - 1
-     - pclk
-     - APB4 control
-   * - ``apb_paddr``
-     - in
-     - 12
-     - pclk
-     - byte address
-   * - ``apb_pwdata``
-     - in
-     - 32
-     - pclk
-     - write data
-   * - ``apb_pstrb``
-     - in
-     - 4
-     - pclk
-     - write byte strobes
-   * - ``apb_pprot``
-     - in
-     - 3
-     - pclk
-     - protection type, ignored
-   * - ``apb_prdata``
-     - out
-     - 32
-     - pclk
-     - read data
-   * - ``apb_pready``
-     - out
-     - 1
-     - pclk
-     - transfer complete
-   * - ``apb_pslverr``
-     - out
-     - 1
-     - pclk
-     - transfer error
-   * - ``scan_en``
-     - in
-     - 1
+     - one beat a cycle
+   * - ``csip_transpose``
+     - writes in (sb, rx, beam) order, reads in (beam, rx, sb) order
+     - T0 to T3
+     - one word a cycle
+   * - ``csip_delay_dft``
+     - two streaming 32-point DFTs across subbands, keeps the eight taps of the window
      -
-     - scan shift enable; also the test enable of every clock gate
-   * - ``scan_in``
-     - in
-     - 16
+     - one word a cycle
+   * - ``csip_history``
+     - twelve banks in a ring with its own 0-to-11 pointer, the clear, the read ports of the lanes
+     - H0 to H11
      -
-     - scan chain inputs; chains 0 to 14 on ``clk``, chain 15 on ``pclk``
-   * - ``scan_out``
-     - out
-     - 16
+   * - ``csip_lane`` (× ``LANES``)
+     - order-8 complex NLMS, four slots ahead
+     - two weight banks each (four at ``LANES`` = 2)
+     - 24 cycles a coefficient
+   * - ``csip_out_merge``
+     - collects the lane results, adds index and slot, drives the output stream
      -
-     - scan chain outputs; tied low in the RTL, stitched by the flow
-
-Both streams follow the usual valid/ready rules. Once ``coef_valid`` is 1 it stays 1, with
-``coef_data`` and ``coef_last`` unchanged, until the beat is taken. The block does not depend on
-``snap_valid`` staying up, and ``snap_ready`` may change in any cycle.
-
-Data formats
-------------
-
-Samples and coefficients are complex, with signed 16-bit real (I) and imaginary (Q) parts.
-
-Snapshot beat
-   ``snap_data[31:0]`` holds port p of polarization 0 and ``snap_data[63:32]`` port p + 16 of
-   polarization 1, each with I in the low half and Q in the high half. Beats run with subband
-   outermost, then receive antenna, then port: beat = (sb·2 + rx)·16 + p, for sb = 0 to 31,
-   rx = 0 to 1 and p = 0 to 15. ``snap_last`` marks beat 1,023.
-
-Coefficient index
-   c = ((beam·2 + rx)·8 + tap)·2 + pol, from 0 to 511, for beam = 0 to 15, rx = 0 to 1,
-   tap = 0 to 7 and pol = 0 to 1. One 64-bit memory word holds both polarizations of
-   (beam, rx, tap), with polarization 0 in bits 31:0 and polarization 1 in bits 63:32, and its
-   address is c >> 1.
-
-Coefficient beat
-   ``coef_data`` = {slot[15:0], 7'b0, c[8:0], Q[15:0], I[15:0]}, where slot is the number of the
-   slot predicted, which is the snapshot's slot number plus 4 (modulo 2^16). ``coef_last`` is 1 on
-   the slot's final beat. Each good snapshot gives exactly 512 beats, one for each c. Within a slot
-   the order of c is free, and every coefficient of a slot leaves before any of the next.
-
-Framing and slot numbers
-------------------------
-
-The block has no slot number at its input, so it counts slots itself. The ingest keeps a beat
-count b (0 to 1,023) and a 16-bit slot count s, both 0 after reset. Each accepted beat is beat b of
-slot s. A slot ends at the first of these events:
-
-* a beat with ``snap_last`` = 1 (the slot ends after it, at any b);
-* beat 1,023 with ``snap_last`` = 0 (the slot ends after it).
-
-At the end of a slot, b returns to 0 and s is incremented, modulo 2^16. So the slot count counts
-frames delimited by ``snap_last`` or by 1,024 beats, whichever comes first, and a source that
-misses one ``snap_last`` loses the slot numbers of no later snapshot.
-
-A slot is good, and goes on to stage B, when all of these hold:
-
-* ``snap_last`` is 1 on beat 1,023 and on no earlier beat;
-* ``ENABLE`` was 1 in the main domain when its beat 0 was accepted and stayed 1 to its end;
-* no restart request arrived during the slot (see Configuration transfer);
-* the ingest was not resynchronizing when its beat 0 was accepted.
-
-A slot that ends on an early ``snap_last`` (b < 1,023) is dropped. A slot whose beat 1,023 has
-``snap_last`` = 0 is dropped, and the ingest then resynchronizes: every slot up to and including
-the one ended by the next ``snap_last`` is dropped too, while the slot count still advances by the
-rules above. For example, if snapshot 20 has no ``snap_last`` on its beat 1,023, slot 20 is
-dropped, snapshot 21 (whose ``snap_last`` ends the resynchronization) is counted and dropped as
-slot 21, and snapshot 22 is accepted as slot 22 and predicted as slot 26.
-
-While ``ENABLE`` is 1, an early or missing ``snap_last`` sets the sticky ``STATUS.FRAME_ERR``
-and requests a history restart. Slots dropped during a resynchronization raise no error of their
-own, so the example above sets FRAME_ERR once. The resynchronization runs whatever ``ENABLE`` is. While ``ENABLE`` is 0 the ingest keeps ``snap_ready`` high
-(outside reset), counts beats and slots by the same rules, and discards every beat, so that the
-channel estimator is never held up by a disabled predictor.
-
-Throughput and the input contract
----------------------------------
+     - one beat a cycle
+   * - ``csip_seq``
+     - slot sequencing, restart and clear ordering, status
+     -
+     -
+   * - ``csip_apb_regs``, ``csip_cdc``
+     - APB4 register file on ``pclk``, configuration and status handshakes to ``clk``
+     -
+     -
+   * - wrappers
+     - ``csip_sram_256x64``, ``csip_clock_gate`` (the kit's ICG), ``csip_sync`` (two flops)
+     -
+     -
 
 Three stages work on a slot. Stage A (ingest and beam DFT) writes the slot into the transpose
 banks. Stage B (delay DFT) reads them in 1,024 cycles and writes the slot into its history bank.
 Stage C (the lanes) predicts every coefficient of the slot from the history. Stage A of slot n+1
 may start once stage B of slot n has read the transpose banks. Stage B of slot n+1 starts only
-after stage C of slot n ends, because it writes the bank that stage C still reads. The steady
-period is therefore B + max(A, C) plus pipeline fill.
+after stage C of slot n ends, because it writes the bank that stage C still reads. The banks hold
+exactly one slot, so a good slot that has ended stage A holds the input back until stage B has
+read it.
 
-``snap_ready`` is low between snapshots while the transpose banks still hold a slot that stage B
-has not read. Within a snapshot that stage A has started, ``snap_ready`` stays high. While enabled,
-``snap_ready`` is also low for the one cycle after each slot ends, while the framing result is
-settled.
-
-At ``LANES`` = 4 the block sustains one snapshot every 6,144 cycles (7.1 us) when each snapshot's
-1,024 beats arrive within 5,000 cycles of its first beat (11,100 cycles at ``LANES`` = 2, 2,900 at
-6). The required period scales as 6,144·4/``LANES``. A slower source stretches the period to about
-1,024 cycles plus the snapshot's arrival time.
-
-Register file
--------------
-
-The register file is an APB4 completer on ``pclk`` with zero wait states. Each transfer takes its
-setup cycle and one access cycle, and back-to-back transfers are allowed. Addresses are byte
-addresses, and a register occupies the 32-bit word at its address.
+The steady period is therefore the longer of two loops, plus a fill of about 30 cycles (the beam
+DFT's drain and the sequencer's handover). One is stage A followed by the read of the transpose
+banks (1,027 cycles), the other is stage B (1,068 cycles from its start to the last history
+write) followed by stage C. The stage lengths come from the datapath and stage C descriptions.
 
 .. list-table::
    :header-rows: 1
 
-   * - address
-     - name
-     - bits
-     - access
-     - reset
-     - description
-   * - 0x000
-     - CTRL
-     - [0] ENABLE
-     - RW
-     - 0
-     - predictor enable
-   * - 0x004
-     - WINDOW
-     - [4:0] D0
-     - RW
-     - 0
-     - first delay tap of the window; taps (D0 + t) mod 32 for t = 0 to 7
-   * - 0x008
-     - STEP
-     - [3:0] MU
-     - RW
-     - 3
-     - NLMS step exponent μ
-   * - 0x00C
-     - STATUS
-     - [0] MAIN_RESET
-     - RO
-     - 1
-     - 1 while the main domain is in reset, as seen on ``pclk``
-   * -
-     -
-     - [1] FRAME_ERR
-     - W1C
-     - 0
-     - sticky; set by a framing error while enabled
-   * -
-     -
-     - [2] BUSY
-     - RO
-     - 0
-     - main domain has a slot in stages B or C, or a clear running
-   * -
-     -
-     - [7:4] FILL
-     - RO
-     - 0
-     - history fill, 0 to 12 slots since the last restart
-   * -
-     -
-     - [31:16] SLOT
-     - RO
-     - 0
-     - slot number of the last snapshot accepted into stage B
-   * - 0x010
-     - ID
-     - [31:0]
-     - RO
-     - see text
-     - block identity, 0x4353_0001 + 256·``LANES``
+   * - ``LANES``
+     - stage C (cycles)
+     - stage B + stage C
+     - required period (24,576/``LANES``)
+     - longest stage A (required − 1,027 − fill)
+   * - 2
+     - 6,232
+     - 7,300
+     - 12,288
+     - about 11,230
+   * - 4
+     - 3,208
+     - 4,276
+     - 6,144
+     - about 5,090
+   * - 6
+     - 2,200
+     - 3,268
+     - 4,096
+     - about 3,040
 
-Access rules:
-
-* Unused bits read as 0 and ignore writes.
-* A write updates only the bytes whose ``apb_pstrb`` bit is 1. ``apb_pstrb`` is ignored on reads.
-* ``apb_pprot`` is ignored.
-* An address that is not listed, or that is not a multiple of 4, completes with ``apb_pslverr`` =
-  1, reads as 0, and a write to it has no effect.
-* A write to ID completes with ``apb_pslverr`` = 1 and has no effect. Writes to the read-only
-  fields of STATUS are ignored without error.
-* A written register reads back its new value in the next transfer.
-* Writing 1 to STATUS bit 1 (with ``apb_pstrb[0]`` = 1) clears FRAME_ERR. If a framing error is
-  reported in the same ``pclk`` cycle, FRAME_ERR stays 1.
-* While the main domain is in reset, STATUS reads MAIN_RESET = 1 and 0 in BUSY, FILL and SLOT.
-  FRAME_ERR keeps its value.
-* The status fields BUSY, FILL and SLOT follow the main domain with a delay of at most 40 ``pclk``
-  cycles.
-
-Configuration transfer
-----------------------
-
-The APB file accepts every write at once. A write to CTRL, WINDOW or STEP sets a dirty flag. When
-the flag is set and no transfer is in progress, the APB side copies {RESTART, MU, D0, ENABLE} into
-a holding register, clears the flag and RESTART, and raises a four-phase request. The main domain
-takes the word into its configuration register in the cycle it sees the request and acknowledges
-at once. The holding register stays stable while the request is up. A write during a transfer sets
-the flag again, so one more round follows and the main domain always ends with the latest values.
-
-RESTART is set by any write to CTRL that has ``apb_pstrb[0]`` = 1 and ``apb_pwdata[0]`` = 0,
-whatever ENABLE was. It is held until a transfer carries it. This keeps a disable followed quickly
-by an enable from being lost when both writes land during one transfer.
-
-The APB side sends its whole configuration again whenever it sees the main domain leave reset, and
-after its own reset it sends its reset values, so both copies always agree. Before it raises a new
-request it waits until the acknowledge it sees is low and the main domain is out of reset.
-
-The main domain uses its configuration as follows.
-
-* ENABLE is read in every cycle by the ingest. When it is 0, a snapshot in progress in stage A is
-  discarded at once and later beats are discarded. Slots already past stage A finish.
-* A transfer with RESTART = 1 discards a snapshot in progress in stage A at once and requests a
-  history restart.
-* D0 and MU are sampled in the cycle after a slot's beat 0 is accepted, and travel with the
-  slot. A slot is processed with the values it started with.
-* A transfer that changes ENABLE or carries RESTART = 1 in the same cycle as one of a slot's beats
-  drops that slot.
-* A history restart is requested by the end of the domain reset, by ENABLE going from 0 to 1 in
-  the main domain, by a transfer with RESTART = 1, by a framing error while enabled, and by a good
-  slot whose D0 differs from that of the slots in the history.
-
-History restart
----------------
-
-A restart clears every history and weight bank (256 cycles, all banks at once), sets the fill
-count and the history ring pointer to 0, and takes the D0 of the next good slot as the history's
-D0. A good slot whose D0 differs from the history's is itself kept: the clear runs ahead of its
-stage B, and it becomes the first slot of the new history. Several requests that meet before one
-clear give one clear. The clear starts only when stages B and C of every earlier slot have ended, and the next
-slot's stage B waits until the clear is done. So a slot already in stage C is predicted from its
-full history, and no clear write meets a lane read. Stage A goes on during the clear.
-
-After a restart, history slots that have not yet been written read as zero, and every weight starts
-at zero. Each good slot gives its 512 predictions whatever the fill. The predictions become
-meaningful once the history holds twelve slots.
+At full input rate stage A takes 1,024 cycles, so stage B and C set the period, and the
+testbench's workload run measures 7,304 cycles at ``LANES`` = 2 (the test plan, section Figures
+and timing). A slower source makes stage A the longer loop. The arrival windows in the interface
+specification, section Input burst contract and throughput, stay at least 90 cycles below the
+longest stage A.
 
 Arithmetic
 ----------
@@ -478,6 +193,10 @@ Every memory is a single-port fakeram_256x64 behind ``csip_sram_256x64``. A read
 only in the cycle after a read with ``ce_in`` = 1 and ``we_in`` = 0. The wrapper holds ``ce_in``
 and ``we_in`` low while ``scan_en`` is 1 or the domain reset is asserted.
 
+The coefficient index c is the one of the interface specification, section Coefficient stream.
+One 64-bit memory word holds both polarizations of (beam, rx, tap), with polarization 0 in bits
+31:0 and polarization 1 in bits 63:32, and its address is c >> 1.
+
 .. list-table::
    :header-rows: 1
 
@@ -504,8 +223,38 @@ polarizations of one history word and share its reads. The history ring pointer 
 its own and never comes from the 16-bit slot number, because 2^16 is not a multiple of 12. Stage B
 of a slot writes bank p, and stage C of that slot reads x_k from bank (p − k) mod 12.
 
+Sequencing
+----------
+
+The ingest passes the beats of live slots to the beam DFT and reports each slot end to the
+sequencer. D0 and MU are sampled in the cycle after a slot's beat 0 is accepted, and they travel
+with the slot through stages B and C. Stages B and C never hold more than one slot, because stage
+B of a slot waits for stage C of the previous one. The sequencer is therefore one state machine
+with a single pending slot in front of it, and the control description gives its states.
+
+A history restart is requested by the end of the domain reset, by ENABLE going from 0 to 1 in the
+main domain, by a transfer with RESTART = 1, by a framing error while enabled, and by a good slot
+whose D0 differs from that of the slots in the history. The sequencer keeps an open request and
+attaches it to the next good slot to end stage A, so slots that ended stage A before the request
+run on the old history.
+
+History restart
+~~~~~~~~~~~~~~~
+
+A restart clears every history and weight bank (256 cycles, all banks at once), sets the fill
+count and the history ring pointer to 0, and takes the D0 of the next good slot as the history's
+D0. A good slot whose D0 differs from the history's is itself kept: the clear runs ahead of its
+stage B, and it becomes the first slot of the new history. Several requests that meet before one
+clear give one clear. The clear starts only when stages B and C of every earlier slot have
+ended, and the next slot's stage B waits until the clear is done. So a slot already in stage C is
+predicted from its full history, and no clear write meets a lane read. Stage A goes on during the
+clear.
+
+After a restart, history slots that have not yet been written read as zero, and every weight starts
+at zero.
+
 Output backpressure
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The lanes follow a static schedule that cannot stall: SRAM read data is valid for one cycle only,
 the weight write-back must come within seven cycles of its read, and lane pairs keep a fixed phase
@@ -513,6 +262,243 @@ on the history banks. So every lane starts a group of seven coefficients only wh
 merge has reserved room for all of that group's results. Once started, a group runs to its end.
 While ``coef_ready`` is low the merge fills, the lanes wait between groups, and no coefficient is
 lost or changed. Stage B of the next slot waits as usual for stage C to end.
+
+Clocks, resets and crossings
+----------------------------
+
+The block has two clocks, ``clk`` for everything but the register file and ``pclk`` for the
+register file and its side of the crossings, with no relation between them. Both domains use
+synchronous resets, because no ASAP7 scan flop has an asynchronous reset. Each raw reset passes a
+two-stage ``csip_sync`` clocked by its own domain, and the synchronizer output, inverted, is the
+domain reset (``rst`` on ``clk``, ``prst`` on ``pclk``, both active high). The interface
+specification gives what each reset does at the ports and the minimum length of each.
+
+The domain reset forces every clock gate of its domain open, so that gated flops see it, and every
+SRAM has ``ce_in`` and ``we_in`` low while it is asserted. ``snap_ready`` and ``coef_valid`` are
+masked by ``rst`` at the port, because their flops clear only one edge after ``rst`` rises, and
+the APB outputs are masked by ``prst`` in the same way. The two exceptions are the clock gates of
+the handshake holding registers in each domain. They stay closed in reset, because the other
+domain may be sampling the word they hold, and those registers hold data only.
+
+Every signal that crosses passes a ``csip_sync``, and data words cross in holding registers that
+change only while both the request and the acknowledge of their handshake are low. The register
+file accepts every write at once. A write to CTRL, WINDOW or STEP sets a dirty flag. When the flag
+is set and no transfer is in progress, the APB side copies {RESTART, MU, D0, ENABLE} into the
+holding register, clears the flag and RESTART, and raises a four-phase request. The main domain
+takes the word into its configuration register in the cycle it sees the request and acknowledges
+at once. A write during a transfer sets the flag again, so one more round follows and the main
+domain always ends with the latest values. RESTART is set by every write that clears ENABLE and is
+held until a transfer carries it, so that a disable followed quickly by an enable is never lost.
+
+The APB side sends its whole configuration again whenever it sees the main domain leave reset, and
+after its own reset it sends its reset values, so both copies always agree. Before it raises a new
+request it waits until the acknowledge it sees is low and the main domain is out of reset. The
+status word {frame error, BUSY, FILL, SLOT} crosses back the same way in a loop, and a framing
+error is held in a pending flag until a status word carries it. The main domain's reset level
+crosses on a synchronizer of its own and becomes STATUS.MAIN_RESET. The control description gives
+the cycle behaviour of both crossings.
+
+Test structure
+--------------
+
+Every flop is a scan flop. Synthesis maps flops to DFFHQN, and after the floorplan a database
+script swaps each one for the SDFH of the same drive and flavor with SE on ``scan_en``, because
+the flow's ``scan_replace`` crashes on this kit. After global placement the chains are stitched
+by location, 15 on ``clk`` (``scan_in[0]`` to ``scan_in[14]``) and one on ``pclk``
+(``scan_in[15]``), cut to equal lengths. Chains never mix clocks, because the approved list has
+no latch for a lockup stage. SDFH has only an inverting output, so the shift data inverts at every
+flop of a chain. The first stage of each synchronizer is kept right ahead of its second stage in
+its chain, so that it feeds nothing but that flop. In scan shift both clocks run at 100 MHz with
+``scan_en`` = 1.
+
+Every clock gate is a ``csip_clock_gate``, the kit's ICGx1 with its test enable on ``scan_en``,
+so every gated flop shifts. The RTL has gates for the datapath registers of each unit, for each
+lane, for each row of the output store and for the registers that are loaded once a slot, and
+synthesis adds none. The macros are not on any chain. The SRAM wrapper holds ``ce_in`` and
+``we_in`` low while ``scan_en`` is 1, so that a shifting address never writes a macro.
+
+The approved cell list is the R, L and SL cells of the kit less every fractional drive (names
+with ``xp`` or a ``p`` between digits), every AND-OR and OR-AND gate with a three-high series stack
+(an AO, AOI, OA or OAI whose name has a group of three or more inputs, or three or more groups,
+together with A2O1A1I, A2O1A1O1I and O2A1O1I), and every latch (DHL, DLL). ICG, SDF and
+physical-only cells stay. A setup script writes the filtered Liberty and LEF views into the build
+folder at build time, and a compliance script checks every netlist from synthesis to the routed
+database against them.
+
+Size and the lane count
+-----------------------
+
+The requirement is about 50,000 placed instances. The first synthesis counted cells by unit at
+``LANES`` = 4 (run s1), and a second at ``LANES`` = 2 (run s2). The run record of the first
+synthesis and the lane count gives the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, ``LANES`` = 4 (s1)
+     - cells, ``LANES`` = 2 (s2)
+   * - one lane
+     - 19,502 to 19,558
+     - 19,929 to 20,036
+   * - delay DFT
+     - 27,026
+     - 27,135
+   * - beam DFT
+     - 22,472
+     - 21,585
+   * - history, output merge, transpose, ingest, sequencer, APB, crossings
+     - 12,747
+     - 8,091
+   * - total
+     - 140,353
+     - 96,801
+
+We estimate placed instances as synthesized cells plus 5% for repair, about 1% for the clock
+tree, and two hold buffers on each SRAM input that faces the clock early (24 macros with 74 input
+pins each, about 3,600 buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - synthesized cells
+     - placed estimate
+     - throughput bound (cycles a slot)
+   * - 2
+     - 96,801 (s2)
+     - about 106,000
+     - 12,288
+   * - 4
+     - 140,353 (s1)
+     - about 152,000
+     - 6,144
+   * - 6
+     - about 180,000 (s1 plus two lanes and four weight banks)
+     - about 195,000
+     - 4,096
+
+Two lanes come nearest the planned 50,000, so ``LANES`` is 2, and the floorplan is drawn for it.
+The block is still about twice the planned size, because the two DFTs alone are about 49,000
+cells. Their full-precision butterflies and twiddle products are larger than the plan assumed.
+At two lanes the period of about 7,300 cycles keeps well inside the bound of 12,288. The mapping
+that closes the unplaced timing (run s4, ORFS's area script) gives 102,363 cells.
+
+Timing budget
+-------------
+
+The main clock has a period of 1,162.57 ps at SS (0.63 V, 100 C), with 5% OCV on cells and nets.
+Between two flops the logic gets what is left after the uncertainty, the flops' own clock to
+output and setup, and the derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - LVT flops (ps)
+     - RVT flops (ps)
+   * - period
+     - 1,162.6
+     - 1,162.6
+   * - setup uncertainty
+     - −35
+     - −35
+   * - clock to output and setup of SDFHx1 at SS
+     - about −100
+     - about −130
+   * - OCV, 5% of the period
+     - −58
+     - −58
+   * - left for logic
+     - about 970
+     - about 940
+
+A 16-bit complex product takes about 800 ps in LVT, so every multiplier has two stages, and the
+lane's accumulate has a stage of its own. The hold uncertainty is 8 ps, and hold is checked at SS
+and FF.
+
+The port budgets count from the mean clock arrival at the block's registers, so the clock
+insertion delay is not taken from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside (ps)
+     - inside, period − outside − uncertainty (ps)
+   * - snapshot inputs and ``snap_ready``
+     - 520
+     - 608, to the first flop or from the ``snap_ready`` flop
+   * - ``coef_ready`` and coefficient outputs
+     - 465
+     - 663
+   * - APB inputs and outputs (``pclk``, 10 ns)
+     - 5,000
+     - 4,965
+   * - every port in scan shift (10 ns)
+     - 5,000
+     - 4,965
+
+The inside figures still include the port flop's own setup or clock to output. The SRAMs have a
+typical view only, so their delays carry a 10% derate both ways. That puts clock to read data at
+240 ps (218 ps in the view), which leaves 1,162.6 − 35 − 240 − 58 = 830 ps for the logic after a
+macro and the setup of its flop, plus the 30 ps by which the macro clock arrives early. Figures that rest on the SRAM view are estimates. Crossings between the
+clocks and the paths from the reset inputs are bounded by ``set_max_delay`` of one ``clk`` period
+with no hold check, because every one of them ends in a synchronizer or a held handshake word.
+
+Floorplan, power and clock tree
+-------------------------------
+
+The floorplan description gives the floorplan and power grid in full, and its figures are those
+of the synthesis at ``LANES`` = 2. The main sizes follow from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - core area
+     - (11,957 um² of cells + 24 × 16.72 um × 42 um of macros) / 0.56
+     - 51,447 um²
+   * - die
+     - 1.4 : 1, with a margin of 2.16 um around the core
+     - 273.46 um × 195.48 um
+   * - core
+     - rounded to rows of 0.27 um and sites of 0.054 um
+     - 269.14 um × 191.16 um
+   * - macro columns
+     - eight columns of three macros, 8 × 16.72 um wide and 3 × 42 um tall
+     - 133.76 um × 126 um
+   * - channel between columns
+     - (269.14 − 133.76) / 7
+     - 19.34 um
+   * - south band
+     - core height less the column and the margin above it
+     - 65.1 um
+
+The macros stand flush with the north edge of the core in eight columns of three, in R0 or MY
+only, because their signal pins lie on M4 along one 42 um side. The columns alternate MY and R0
+from the west, so that pairs of columns face each other across a pin channel of nearly twice the
+10 um that it needs. They follow the data flow from west to east: T0 to T3, H0 to H11, then the
+weight banks. The south band holds the logic that is not a lane, with the ingest and beam DFT at
+its west end beside the snapshot pins, the delay DFT under the transpose and history columns, the
+sequencer, register file and synchronizers in the middle, and the output merge at its east end
+beside the coefficient pins. The lanes sit in the channels beside their weight and history
+columns.
+
+Signals route on M1 to M7. The grid has VDD and VSS rails on M1 and M2, straps on M5, M6 and M7,
+and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The static drop must stay
+within 3% per rail with each SRAM counted at 3 mW, 72 mW for the 24 macros. The drop has not been
+analysed yet, and the strap pitches are a first choice to be checked against it.
+
+The ``clk`` tree is built at SS to the clock slew limit of 60 ps. Each SRAM clock pin is 25 fF,
+so the macros get a branch of their own with a strong leaf buffer a few um from each pin, arriving
+about 30 ps before the register leaves. That clears the SRAMs' 50 ps input hold at FF without
+hold buffers and gives their read paths 30 ps more. The flow's own checks hold each SRAM clock
+pin to 60 ps of slew and to 10 to 50 ps ahead of the register mean, and the ``clk`` skew at the
+registers to 58 ps (5% of the period). Port registers stay near the tree's mean arrival, as the
+port skew check requires. No clock tree run is recorded yet.
 
 Unit interfaces
 ---------------
