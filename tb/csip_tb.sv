@@ -161,7 +161,7 @@ module csip_tb;
   // Samples between edges
 
   // Inputs change 50 ps after their edge and outputs are sampled at the falling edge, because
-  // Verilator resumes a bench process only after the design's updates of the same edge.
+  // the simulator resumes a bench process only after the design's updates of the same edge.
 
   logic s_snap_valid;
   logic [63:0] s_snap_data;
