@@ -339,18 +339,48 @@ module csip_beam_dft (
 
             always @(*) begin
                 case (twiddle[6:4])
-                    3'd1:    begin next_re_by_cos = re_times_6270;  next_im_by_cos = im_times_6270;  end
-                    3'd2:    begin next_re_by_cos = re_times_11585; next_im_by_cos = im_times_11585; end
-                    3'd3:    begin next_re_by_cos = re_times_15137; next_im_by_cos = im_times_15137; end
-                    3'd4:    begin next_re_by_cos = re_times_16384; next_im_by_cos = im_times_16384; end
-                    default: begin next_re_by_cos = 33'd0;          next_im_by_cos = 33'd0;          end
+                    3'd1: begin
+                        next_re_by_cos = re_times_6270;
+                        next_im_by_cos = im_times_6270;
+                    end
+                    3'd2: begin
+                        next_re_by_cos = re_times_11585;
+                        next_im_by_cos = im_times_11585;
+                    end
+                    3'd3: begin
+                        next_re_by_cos = re_times_15137;
+                        next_im_by_cos = im_times_15137;
+                    end
+                    3'd4: begin
+                        next_re_by_cos = re_times_16384;
+                        next_im_by_cos = im_times_16384;
+                    end
+                    default: begin
+                        next_re_by_cos = 33'd0;
+                        next_im_by_cos = 33'd0;
+                    end
                 endcase
                 case (twiddle[2:0])
-                    3'd1:    begin next_re_by_sin = re_times_6270;  next_im_by_sin = im_times_6270;  end
-                    3'd2:    begin next_re_by_sin = re_times_11585; next_im_by_sin = im_times_11585; end
-                    3'd3:    begin next_re_by_sin = re_times_15137; next_im_by_sin = im_times_15137; end
-                    3'd4:    begin next_re_by_sin = re_times_16384; next_im_by_sin = im_times_16384; end
-                    default: begin next_re_by_sin = 33'd0;          next_im_by_sin = 33'd0;          end
+                    3'd1: begin
+                        next_re_by_sin = re_times_6270;
+                        next_im_by_sin = im_times_6270;
+                    end
+                    3'd2: begin
+                        next_re_by_sin = re_times_11585;
+                        next_im_by_sin = im_times_11585;
+                    end
+                    3'd3: begin
+                        next_re_by_sin = re_times_15137;
+                        next_im_by_sin = im_times_15137;
+                    end
+                    3'd4: begin
+                        next_re_by_sin = re_times_16384;
+                        next_im_by_sin = im_times_16384;
+                    end
+                    default: begin
+                        next_re_by_sin = 33'd0;
+                        next_im_by_sin = 33'd0;
+                    end
                 endcase
             end
 

@@ -99,56 +99,186 @@ module csip_delay_dft (
     wire [1:0] twiddle_row = {twiddle_element[3], twiddle_element[4]};
     wire [4:0] twiddle_exponent = twiddle_element[2:0] * twiddle_row;
 
+    // Three real products per complex product: with a = x + jy,
+    // re = C*(x + y) - (C - S)*y and im = C*(x + y) - (C + S)*x.
+    // The table holds C, C - S and C + S, so no adder follows it.
     reg signed [15:0] next_cos;
-    reg signed [15:0] next_sin;
+    reg signed [15:0] next_difference;
+    reg signed [15:0] next_sum;
 
     always @(*) begin
         case (twiddle_exponent)
-            5'd0:  begin next_cos = 16'sd16384;  next_sin = 16'sd0;      end
-            5'd1:  begin next_cos = 16'sd16069;  next_sin = 16'sd3196;   end
-            5'd2:  begin next_cos = 16'sd15137;  next_sin = 16'sd6270;   end
-            5'd3:  begin next_cos = 16'sd13623;  next_sin = 16'sd9102;   end
-            5'd4:  begin next_cos = 16'sd11585;  next_sin = 16'sd11585;  end
-            5'd5:  begin next_cos = 16'sd9102;   next_sin = 16'sd13623;  end
-            5'd6:  begin next_cos = 16'sd6270;   next_sin = 16'sd15137;  end
-            5'd7:  begin next_cos = 16'sd3196;   next_sin = 16'sd16069;  end
-            5'd8:  begin next_cos = 16'sd0;      next_sin = 16'sd16384;  end
-            5'd9:  begin next_cos = -16'sd3196;  next_sin = 16'sd16069;  end
-            5'd10: begin next_cos = -16'sd6270;  next_sin = 16'sd15137;  end
-            5'd11: begin next_cos = -16'sd9102;  next_sin = 16'sd13623;  end
-            5'd12: begin next_cos = -16'sd11585; next_sin = 16'sd11585;  end
-            5'd13: begin next_cos = -16'sd13623; next_sin = 16'sd9102;   end
-            5'd14: begin next_cos = -16'sd15137; next_sin = 16'sd6270;   end
-            5'd15: begin next_cos = -16'sd16069; next_sin = 16'sd3196;   end
-            5'd16: begin next_cos = -16'sd16384; next_sin = 16'sd0;      end
-            5'd17: begin next_cos = -16'sd16069; next_sin = -16'sd3196;  end
-            5'd18: begin next_cos = -16'sd15137; next_sin = -16'sd6270;  end
-            5'd19: begin next_cos = -16'sd13623; next_sin = -16'sd9102;  end
-            5'd20: begin next_cos = -16'sd11585; next_sin = -16'sd11585; end
-            5'd21: begin next_cos = -16'sd9102;  next_sin = -16'sd13623; end
-            5'd22: begin next_cos = -16'sd6270;  next_sin = -16'sd15137; end
-            5'd23: begin next_cos = -16'sd3196;  next_sin = -16'sd16069; end
-            5'd24: begin next_cos = 16'sd0;      next_sin = -16'sd16384; end
-            5'd25: begin next_cos = 16'sd3196;   next_sin = -16'sd16069; end
-            5'd26: begin next_cos = 16'sd6270;   next_sin = -16'sd15137; end
-            5'd27: begin next_cos = 16'sd9102;   next_sin = -16'sd13623; end
-            5'd28: begin next_cos = 16'sd11585;  next_sin = -16'sd11585; end
-            5'd29: begin next_cos = 16'sd13623;  next_sin = -16'sd9102;  end
-            5'd30: begin next_cos = 16'sd15137;  next_sin = -16'sd6270;  end
-            default: begin next_cos = 16'sd16069; next_sin = -16'sd3196; end
+            5'd0: begin
+                next_cos = 16'sd16384;
+                next_difference = 16'sd16384;
+                next_sum = 16'sd16384;
+            end
+            5'd1: begin
+                next_cos = 16'sd16069;
+                next_difference = 16'sd12873;
+                next_sum = 16'sd19265;
+            end
+            5'd2: begin
+                next_cos = 16'sd15137;
+                next_difference = 16'sd8867;
+                next_sum = 16'sd21407;
+            end
+            5'd3: begin
+                next_cos = 16'sd13623;
+                next_difference = 16'sd4521;
+                next_sum = 16'sd22725;
+            end
+            5'd4: begin
+                next_cos = 16'sd11585;
+                next_difference = 16'sd0;
+                next_sum = 16'sd23170;
+            end
+            5'd5: begin
+                next_cos = 16'sd9102;
+                next_difference = -16'sd4521;
+                next_sum = 16'sd22725;
+            end
+            5'd6: begin
+                next_cos = 16'sd6270;
+                next_difference = -16'sd8867;
+                next_sum = 16'sd21407;
+            end
+            5'd7: begin
+                next_cos = 16'sd3196;
+                next_difference = -16'sd12873;
+                next_sum = 16'sd19265;
+            end
+            5'd8: begin
+                next_cos = 16'sd0;
+                next_difference = -16'sd16384;
+                next_sum = 16'sd16384;
+            end
+            5'd9: begin
+                next_cos = -16'sd3196;
+                next_difference = -16'sd19265;
+                next_sum = 16'sd12873;
+            end
+            5'd10: begin
+                next_cos = -16'sd6270;
+                next_difference = -16'sd21407;
+                next_sum = 16'sd8867;
+            end
+            5'd11: begin
+                next_cos = -16'sd9102;
+                next_difference = -16'sd22725;
+                next_sum = 16'sd4521;
+            end
+            5'd12: begin
+                next_cos = -16'sd11585;
+                next_difference = -16'sd23170;
+                next_sum = 16'sd0;
+            end
+            5'd13: begin
+                next_cos = -16'sd13623;
+                next_difference = -16'sd22725;
+                next_sum = -16'sd4521;
+            end
+            5'd14: begin
+                next_cos = -16'sd15137;
+                next_difference = -16'sd21407;
+                next_sum = -16'sd8867;
+            end
+            5'd15: begin
+                next_cos = -16'sd16069;
+                next_difference = -16'sd19265;
+                next_sum = -16'sd12873;
+            end
+            5'd16: begin
+                next_cos = -16'sd16384;
+                next_difference = -16'sd16384;
+                next_sum = -16'sd16384;
+            end
+            5'd17: begin
+                next_cos = -16'sd16069;
+                next_difference = -16'sd12873;
+                next_sum = -16'sd19265;
+            end
+            5'd18: begin
+                next_cos = -16'sd15137;
+                next_difference = -16'sd8867;
+                next_sum = -16'sd21407;
+            end
+            5'd19: begin
+                next_cos = -16'sd13623;
+                next_difference = -16'sd4521;
+                next_sum = -16'sd22725;
+            end
+            5'd20: begin
+                next_cos = -16'sd11585;
+                next_difference = 16'sd0;
+                next_sum = -16'sd23170;
+            end
+            5'd21: begin
+                next_cos = -16'sd9102;
+                next_difference = 16'sd4521;
+                next_sum = -16'sd22725;
+            end
+            5'd22: begin
+                next_cos = -16'sd6270;
+                next_difference = 16'sd8867;
+                next_sum = -16'sd21407;
+            end
+            5'd23: begin
+                next_cos = -16'sd3196;
+                next_difference = 16'sd12873;
+                next_sum = -16'sd19265;
+            end
+            5'd24: begin
+                next_cos = 16'sd0;
+                next_difference = 16'sd16384;
+                next_sum = -16'sd16384;
+            end
+            5'd25: begin
+                next_cos = 16'sd3196;
+                next_difference = 16'sd19265;
+                next_sum = -16'sd12873;
+            end
+            5'd26: begin
+                next_cos = 16'sd6270;
+                next_difference = 16'sd21407;
+                next_sum = -16'sd8867;
+            end
+            5'd27: begin
+                next_cos = 16'sd9102;
+                next_difference = 16'sd22725;
+                next_sum = -16'sd4521;
+            end
+            5'd28: begin
+                next_cos = 16'sd11585;
+                next_difference = 16'sd23170;
+                next_sum = 16'sd0;
+            end
+            5'd29: begin
+                next_cos = 16'sd13623;
+                next_difference = 16'sd22725;
+                next_sum = 16'sd4521;
+            end
+            5'd30: begin
+                next_cos = 16'sd15137;
+                next_difference = 16'sd21407;
+                next_sum = 16'sd8867;
+            end
+            default: begin
+                next_cos = 16'sd16069;
+                next_difference = 16'sd19265;
+                next_sum = 16'sd12873;
+            end
         endcase
     end
 
-    // Three real products per complex product: with a = x + jy,
-    // re = C*(x + y) - (C - S)*y and im = C*(x + y) - (C + S)*x.
     reg signed [15:0] twiddle_cos;
     reg signed [15:0] twiddle_difference;
     reg signed [15:0] twiddle_sum;
 
     always @(posedge gclk) begin
         twiddle_cos        <= next_cos;
-        twiddle_difference <= next_cos - next_sin;
-        twiddle_sum        <= next_cos + next_sin;
+        twiddle_difference <= next_difference;
+        twiddle_sum        <= next_sum;
     end
 
     // Second twiddle, T32[(4*m3*(q1 + 2*q2)) mod 32] at position 4*q1 + 2*q2 + m3

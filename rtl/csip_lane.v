@@ -276,9 +276,14 @@ module csip_lane #(
     reg [63:0] weight_q;
     reg [31:0] sample_q;
     reg [31:0] x0_q;
-    reg [31:0] error_q;
+    reg [31:0] operand_q;
     reg [31:0] error_mem [0:6];
     reg [5:0]  shift_mem [0:6];
+
+    // The multiplier's first operand is chosen here, a stage early, so that
+    // its select does not fan out into the product cone of stage 3.
+    wire [63:0] weight_next = wt_read_s2 ? bank_rdata[wt_bank_s2] : weight_q;
+    wire [31:0] weight_half = half_s[2] ? weight_next[63:32] : weight_next[31:0];
 
     always @(posedge gclk) begin
         if (wt_read_s2)
@@ -287,11 +292,11 @@ module csip_lane #(
             sample_q <= POL ? rd_data[63:32] : rd_data[31:0];
         if (x0_s2)
             x0_q <= POL ? x0_data[63:32] : x0_data[31:0];
-        error_q <= error_mem[coef_s[2]];
+        operand_q <= update_s[2] ? error_mem[coef_s[2]] : weight_half;
     end
 
     // Stage 3: partial products of conj(a) * b and the sample power
-    wire [31:0] operand = update_s[3] ? error_q : (half_s[3] ? weight_q[63:32] : weight_q[31:0]);
+    wire [31:0] operand = operand_q;
 
     wire signed [15:0] a_re = operand[15:0];
     wire signed [15:0] a_im = operand[31:16];
