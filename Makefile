@@ -29,7 +29,7 @@ test-xcheck:
 	bash tests/xcheck/run.sh
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 ci:
 	bash .ci/tests.sh

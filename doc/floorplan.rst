@@ -78,17 +78,18 @@ The macros follow the data flow from west to east and, within a column, from nor
      - H11, W(0, 0), W(0, 1)
    * - 6
      - MY
-     - W(1, 0), W(1, 1), W(2, 0)
+     - W(0, 2), W(0, 3), W(1, 0)
    * - 7
      - R0
-     - W(2, 1), W(3, 0), W(3, 1)
+     - W(1, 1), W(1, 2), W(1, 3)
 
 Tn is ``u_transpose/g_bank[n].u_bank/u_ram``, Hn is ``u_history/g_bank[n].u_bank/u_ram`` and
-W(l, b) is ``g_lane[l].u_lane/g_wbank[b].u_bank/u_ram``. The floorplan script finds the macros by
+W(l, b) is ``g_lane[l].u_lane/g_wbank[b].u_bank/u_ram``, with four weight banks a lane at
+``LANES`` = 2. The floorplan script finds the macros by
 their master and sorts them by these names, so a macro that matches none of them stops the flow.
 
 The outer columns are flush with the west and east core edges, and the three macros of a column
-abut. The width left over is shared equally by the seven channels:
+abut. The width left over is split equally between the seven channels:
 
    channel = (270.76 − 8 × 16.72) / 7 = 19.57 um
 

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/csip/1_synth.v"
+synth = "build/csip/synth.v"
 odb = "build/csip/6_final.odb"
 gds = "build/csip/6_final.gds"
 
@@ -19,6 +19,14 @@ sdc = ["constraints/csip_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/csip_shift.sdc"]
+
+# Scan ports in the functional mode: half a period of their chain's clock, as the
+# functional SDC gives them, so that the enable tree and the chain ends stay timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.58]
+output_ns = [0.0, 0.58]
 
 # Scan ports stand in the RTL; the chains behind them are stitched after global placement
 [[inserted]]

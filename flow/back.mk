@@ -1,0 +1,113 @@
+# csip back end: clock tree, routing, final views, ECO, hand-off and the project's own checks
+#
+# Included after flow/flow.mk, whose stage runner, names and folders it uses.
+
+BACK_PLACED ?= $(CSIP_BUILD)/placed.odb
+BACK_ROUTED = $(CSIP_BUILD)/routed
+BACK_VIEWS = $(CSIP_BUILD)/handoff
+BACK_SHIFT_SDC := constraints/csip_shift.sdc
+BACK_FINAL = $(CSIP_BUILD)/6_final
+BACK_OUTPUTS = $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.gds $(1)/6_final.spef $(1)/layout_final.png
+BACK_ENV = CSIP_KIT=$(CSIP_KIT_DIR) CSIP_THREADS=$(FLOW_THREADS) CSIP_SDC=$(CSIP_SDC) CSIP_REPORTS=$(REPORTS)
+
+# Detailed routing starts only if setup at global route is within this
+# many ps of closing.
+GRT_SETUP_FLOOR ?= -50
+
+.PHONY: cts route final eco handoff check-own check-slvt check-size check-clocks check-sram-clocks \
+    check-clock-slew check-scan
+
+cts: place
+	$(call openroad_stage,cts,cts.tcl,$(BACK_PLACED),$(CSIP_BUILD)/4_cts.odb,$(CSIP_SDC),$(BACK_ENV))
+	@grep -v '^sram' $(REPORTS)/cts.txt
+
+route: cts
+	$(call openroad_stage,route,route.tcl,$(CSIP_BUILD)/4_cts.odb,$(CSIP_BUILD)/5_route.odb,$(CSIP_SDC),$(BACK_ENV) CSIP_GRT_SETUP_FLOOR=$(GRT_SETUP_FLOOR))
+	@cat $(REPORTS)/route.txt
+
+# The routed views before the ECO stay in routed/ as the ECO's start.
+final: route
+	@$(STAGE) $(STAMPS)/final.stamp $(LOGS)/final.log flow/final.tcl $(FLOW_COMMON) $(KIT_STAMP) \
+	    $(CSIP_BUILD)/5_route.odb $(CSIP_SDC) -- $(call BACK_OUTPUTS,$(BACK_ROUTED)) -- \
+	    env $(BACK_ENV) CSIP_REPORTS=$(REPORTS)/routed CSIP_DB_IN=$(CSIP_BUILD)/5_route.odb CSIP_OUT=$(BACK_ROUTED) \
+	    $(OPENROAD_RUN) flow/final.tcl
+	@cat $(REPORTS)/routed/final.txt
+
+eco: final
+	@$(STAGE) $(STAMPS)/eco.stamp $(LOGS)/eco.log flow/eco.tcl flow/final.tcl $(FLOW_COMMON) $(KIT_STAMP) \
+	    $(BACK_ROUTED)/6_final.odb $(BACK_ROUTED)/6_final.spef $(CSIP_SDC) -- $(call BACK_OUTPUTS,$(CSIP_BUILD)) -- \
+	    bash -c 'env $(BACK_ENV) CSIP_DB_IN=$(BACK_ROUTED)/6_final.odb CSIP_SPEF=$(BACK_ROUTED)/6_final.spef \
+	        CSIP_DB_OUT=$(CSIP_BUILD)/6_eco.odb $(OPENROAD_RUN) flow/eco.tcl && \
+	    env $(BACK_ENV) CSIP_DB_IN=$(CSIP_BUILD)/6_eco.odb CSIP_OUT=$(CSIP_BUILD) $(OPENROAD_RUN) flow/final.tcl'
+	@cat $(REPORTS)/eco.txt $(REPORTS)/final.txt
+
+# Hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC
+BACK_CORNERS := ss tt ff
+handoff: eco
+	@$(STAGE) $(STAMPS)/handoff.stamp $(LOGS)/handoff.log flow/final.tcl $(FLOW_COMMON) $(KIT_STAMP) \
+	    $(call BACK_OUTPUTS,$(CSIP_BUILD)) $(CSIP_SDC) $(BACK_SHIFT_SDC) -- \
+	    $(BACK_VIEWS)/csip.lef $(foreach corner,$(BACK_CORNERS),$(BACK_VIEWS)/csip_$(corner).lib) -- \
+	    bash -c 'set -e; mkdir -p $(BACK_VIEWS); \
+	    grep -v "^set_driving_cell" $(CSIP_SDC) > $(BACK_VIEWS)/csip_views.sdc; \
+	    for corner in $(BACK_CORNERS); do \
+	        env $(BACK_ENV) CSIP_DB_IN=$(BACK_FINAL).odb CSIP_OUT=$(CSIP_BUILD) CSIP_SPEF=$(BACK_FINAL).spef \
+	            CSIP_VIEW_CORNER=$$corner CSIP_VIEWS=$(BACK_VIEWS) CSIP_VIEW_SDC=$(BACK_VIEWS)/csip_views.sdc \
+	            $(OPENROAD_RUN) flow/final.tcl; \
+	    done; \
+	    cp $(BACK_FINAL).gds $(BACK_FINAL).v $(BACK_FINAL).spef $(BACK_FINAL).odb $(BACK_VIEWS)/; \
+	    cp $(CSIP_SDC) $(BACK_SHIFT_SDC) $(BACK_VIEWS)/'
+
+# Own checks on the final layout
+BACK_CHECK_DB ?= $(BACK_FINAL).odb
+BACK_CHECK_NETLIST ?= $(BACK_FINAL).v
+BACK_CHECK_SPEF ?= $(BACK_FINAL).spef
+BACK_CHECK_ENV = CSIP_KIT=$(CSIP_KIT_DIR) CHECK_DB=$(BACK_CHECK_DB) CHECK_SPEF=$(BACK_CHECK_SPEF)
+
+# Clock, longest insertion and skew at its registers, in ps. The clk skew
+# is held to 5% of its period, the same share that port registers get.
+CLOCK_LIMITS ?= clk 400 58 pclk 400 100
+
+# SRAM clock pins: slew at most the 60 ps of the clock limit, and arrival
+# 10 to 50 ps ahead of the register mean, around the planned 30 ps.
+SRAM_CLOCK_LIMITS ?= 60 10 50
+OWN = $(REPORTS)/own
+
+check-own: check-slvt check-size check-clocks check-sram-clocks check-clock-slew check-scan
+
+check-slvt:
+	@mkdir -p $(OWN)
+	python3 flow/checks/slvt_share.py $(BACK_CHECK_NETLIST) 28 | tee $(OWN)/slvt_share.txt
+
+# The requirement asks for about 50,000 placed instances; we hold it to
+# within 10%.
+check-size:
+	@mkdir -p $(OWN)
+	python3 flow/checks/placed_size.py $(BACK_CHECK_NETLIST) 50000 10 | tee $(OWN)/placed_size.txt
+
+check-clocks:
+	@mkdir -p $(OWN)
+	@for corner in ss ff; do \
+	    env $(BACK_CHECK_ENV) CHECK_CORNER=$$corner CHECK_SDC=$(CSIP_SDC) \
+	        'CHECK_CLOCK_LIMITS=$(CLOCK_LIMITS)' $(OPENROAD_RUN) flow/checks/clock_tree.tcl >$(OWN)/clock_tree_$$corner.log 2>&1 || status=1; \
+	    grep '^clock\|^CHECK' $(OWN)/clock_tree_$$corner.log; \
+	done; exit $${status:-0}
+
+check-sram-clocks:
+	@mkdir -p $(OWN)
+	@for corner in ss ff; do \
+	    env $(BACK_CHECK_ENV) CHECK_CORNER=$$corner CHECK_SDC=$(CSIP_SDC) \
+	        'CHECK_SRAM_LIMITS=$(SRAM_CLOCK_LIMITS)' $(OPENROAD_RUN) flow/checks/sram_clocks.tcl >$(OWN)/sram_clocks_$$corner.log 2>&1 || status=1; \
+	    grep '^sram\|^CHECK' $(OWN)/sram_clocks_$$corner.log; \
+	done; exit $${status:-0}
+
+check-clock-slew:
+	@mkdir -p $(OWN)
+	@for mode in func shift; do for corner in ss ff; do \
+	    env $(BACK_CHECK_ENV) CHECK_CORNER=$$corner CHECK_SDC=constraints/csip_$$mode.sdc \
+	        $(OPENROAD_RUN) flow/checks/clock_slew.tcl >$(OWN)/clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^clock slew\|^CHECK' $(OWN)/clock_slew_$${mode}_$$corner.log; \
+	done; done; exit $${status:-0}
+
+check-scan:
+	@mkdir -p $(OWN)
+	bash flow/checks/scan_shift.sh $(BACK_CHECK_NETLIST) $(CSIP_KIT_DIR) $(OWN)/scan

@@ -1,0 +1,132 @@
+# Global route with repair on its parasitics, antennas, detailed route
+source [file join [file dirname [info script]] common.tcl]
+
+# Slow corner for setup, slow and fast for hold
+proc back_read_db {path} {
+    global csip_kit csip_platform
+    if {![file readable $path]} {
+        csip_fail "cannot read $path"
+    }
+    read_db $path
+    define_corners ss ff
+    foreach {corner tag} {ss SS ff FF} {
+        foreach lib [lsort [glob $csip_kit/lib/asap7sc7p5t_*_${tag}_nldm_*.lib]] {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner $csip_platform/lib/NLDM/$::csip(macro_master).lib
+    }
+}
+
+proc back_slacks {corner} {
+    set scene [sta::find_scene $corner]
+    set slacks {}
+    foreach side {max min} {
+        lappend slacks [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    return $slacks
+}
+
+proc back_timing {label} {
+    set lines {}
+    foreach corner {ss ff} {
+        lappend lines [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+            $label $corner {*}[back_slacks $corner]]
+    }
+    puts [join $lines \n]
+    return $lines
+}
+
+proc back_reroute_moved {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file [csip_env CSIP_REPORTS]/congestion_incremental.rpt
+}
+
+back_read_db [csip_env CSIP_DB_IN]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+csip_read_sdc [csip_env CSIP_SDC]
+set_propagated_clock [all_clocks]
+source $csip_platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set reports [csip_env CSIP_REPORTS]
+file mkdir $reports
+
+# Signals on M2 to M7 in the global router, clocks on M4 and up; M8 and
+# M9 carry only the supply mesh.
+set_routing_layers -signal $csip(min_routing_layer)-$csip(max_routing_layer) -clock M4-$csip(max_routing_layer)
+
+# Layer adjustments
+# The lower layers lose more of their tracks to cell pins and the M1/M2
+# rails, so the router sees less of them; that keeps the detailed router
+# out of crowded M2 and M3.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# Global route; an overflow stops the stage here
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+set lines [list "global route: no overflow"]
+lappend lines {*}[back_timing "global route"]
+
+# Repair on global-route parasitics at SS and FF
+repair_design -slew_margin 10 -cap_margin 10
+back_reroute_moved
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+back_reroute_moved
+estimate_parasitics -global_routing
+csip_connect_supplies
+lappend lines {*}[back_timing "global route repaired"]
+report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/grt_hold.rpt
+csip_write [file rootname [csip_env CSIP_DB_OUT]]_grt.odb
+proc back_summary {lines} {
+    set channel [open [csip_env CSIP_REPORTS]/route.txt w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+back_summary $lines
+
+# Detailed routing takes about an hour, so it starts only with timing
+# nearly met at global route.
+set floor [csip_env CSIP_GRT_SETUP_FLOOR -50]
+set wns [lindex [back_slacks ss] 0]
+if {$wns < $floor} {
+    csip_fail [format "setup WNS %.1f ps at global route is below %.1f ps; detailed routing not started" $wns $floor]
+}
+
+# Antennas: the kit has no antenna rules and no diode, so this only proves it.
+proc back_antennas {} {
+    set count [check_antennas]
+    if {$count} {
+        csip_fail "$count antenna violations, and the kit has no diode to repair them"
+    }
+}
+back_antennas
+
+# Detailed route
+detailed_route \
+    -output_drc $reports/route_drc.rpt \
+    -output_maze $reports/route_maze.log \
+    -droute_end_iter 64 \
+    -verbose 1
+back_antennas
+if {![design_is_routed]} {
+    csip_fail "nets are left unrouted"
+}
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+    set channel [open $reports/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+
+lappend lines "route: $violations router violations, [llength [$block getInsts]] instances"
+back_summary $lines
+puts [lindex $lines end]
+csip_write [csip_env CSIP_DB_OUT]
