@@ -38,8 +38,8 @@ before placement is an unplaced check with ideal clocks at SS.
      - 11,489
      - synth-lanes
    * - s3
-     - split products
-     - synthesis
+     - 8c5c24f
+     - synthesis, speed script
      - −101 (unplaced)
      - −3,666
      - n/a
@@ -48,8 +48,8 @@ before placement is an unplaced check with ideal clocks at SS.
      - 11,614
      - synth-lanes
    * - s4
-     - split products, ``ABC_AREA`` = 1
-     - synthesis
+     - 8c5c24f
+     - synthesis, area script
      - +369 (unplaced)
      - 0
      - n/a
@@ -57,3 +57,23 @@ before placement is an unplaced check with ideal clocks at SS.
      - n/a
      - 11,914
      - synth-lanes
+   * - p0
+     - 8c5c24f
+     - detailed placement, no setup repair
+     - −473.8
+     - −767,531
+     - n/a
+     - n/a
+     - n/a
+     - 14,355
+     - place-p1
+   * - p1
+     - 3188f32
+     - detailed placement with setup repair
+     - −17.0
+     - −365
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - place-p1
