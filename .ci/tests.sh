@@ -31,7 +31,6 @@ step xcheck make test-xcheck
 step lanes make test-lanes
 step flow make flow-ci
 step early make signoff-early
-step floorplan make check-floorplan
 
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

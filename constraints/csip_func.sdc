@@ -51,14 +51,27 @@ set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 
 # Scan ports carry nothing in this mode; they get half a period of their
 # chain's clock so that the enable tree and the chain ends stay timed.
-# scan_en is timed from clk alone, so its pclk loads are held to the
-# crossing bound below rather than to a second input delay.
+# scan_en is timed from clk alone; see below for its pclk loads.
 set clk_scan_budget [expr {$clk_period / 2}]
 set pclk_scan_budget [expr {$pclk_period / 2}]
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$clk_outside -max $clk_scan_budget [concat $clk_scan_inputs [get_ports scan_en]]
+set_input_delay {*}$clk_outside -max $clk_scan_budget $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 [concat $clk_scan_inputs [get_ports scan_en]]
+
+# scan_en
+# The flow sets CSIP_SCAN_FREE and leaves scan_en free, so that the shift
+# paths through the scan multiplexers get hold repair in the same run. Its
+# budget then counts from the mean clock arrival itself, because its pclk
+# loads have only the crossing bound below and the tree's latency would
+# otherwise use that bound up.
+if {[info exists ::env(CSIP_SCAN_FREE)]} {
+    set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
+} else {
+    set_input_delay {*}$clk_outside -max $clk_scan_budget [get_ports scan_en]
+    # scan_en is held at 0 by the system in the functional mode.
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_output_delay {*}$clk_outside -max $clk_scan_budget $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
 set_input_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_in[15]}]

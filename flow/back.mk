@@ -8,7 +8,7 @@ BACK_VIEWS = $(CSIP_BUILD)/handoff
 BACK_SHIFT_SDC := constraints/csip_shift.sdc
 BACK_FINAL = $(CSIP_BUILD)/6_final
 BACK_OUTPUTS = $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.gds $(1)/6_final.spef $(1)/layout_final.png
-BACK_ENV = CSIP_KIT=$(CSIP_KIT_DIR) CSIP_THREADS=$(FLOW_THREADS) CSIP_SDC=$(CSIP_SDC) CSIP_REPORTS=$(REPORTS)
+BACK_ENV = CSIP_KIT=$(CSIP_KIT_DIR) CSIP_THREADS=$(FLOW_THREADS) CSIP_SDC=$(CSIP_SDC) CSIP_SCAN_FREE=1 CSIP_REPORTS=$(REPORTS)
 
 # Detailed routing starts only if setup at global route is within this
 # many ps of closing.

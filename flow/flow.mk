@@ -35,7 +35,7 @@ CSIP_SDC := constraints/csip_func.sdc
 # One OpenROAD stage: $(call openroad_stage,NAME,SCRIPT,INPUT DB,OUTPUT DB,EXTRA INPUTS,EXTRA ENV)
 define openroad_stage
 	@$(STAGE) $(STAMPS)/$(1).stamp $(LOGS)/$(1).log flow/$(2) $(FLOW_COMMON) $(KIT_STAMP) $(CSIP_SDC) $(3) $(5) -- $(4) -- \
-	    env CSIP_KIT=$(CSIP_KIT_DIR) CSIP_THREADS=$(FLOW_THREADS) CSIP_SDC=$(CSIP_SDC) CSIP_DB_IN=$(3) CSIP_DB_OUT=$(4) $(6) \
+	    env CSIP_KIT=$(CSIP_KIT_DIR) CSIP_THREADS=$(FLOW_THREADS) CSIP_SDC=$(CSIP_SDC) CSIP_SCAN_FREE=1 CSIP_DB_IN=$(3) CSIP_DB_OUT=$(4) $(6) \
 	    $(OPENROAD_RUN) flow/$(2)
 endef
 
