@@ -58,7 +58,8 @@
       "+test=config",
       "+test=reset_main",
       "+test=reset_apb",
-      "+test=apb"
+      "+test=apb",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

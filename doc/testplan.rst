@@ -111,10 +111,11 @@ with a random phase. Cycle counts are at ``LANES`` = 2, where the steady period 
      - ``rst_n`` alone for 50 ns while a slot is in mid-ingest and another leaves, with beat 0 of
        a new snapshot offered in the first cycle after it; ``rst_n`` falling 0 to 8 ``pclk``
        periods after a WINDOW and CTRL write (16 points a half period apart, ENABLE alternating);
-       programming while ``rst_n`` is held low
+       programming while ``rst_n`` is held low; STATUS read back to back across each of the
+       first 17 resets
      - slots in flight lost, slot count from 0, the main copy equal to the APB registers after
-       the resend, STATUS while in reset; bit-exact output with the D0 and MU written during the
-       reset
+       the resend, STATUS while in reset and FILL and SLOT 0 in the 40 reads after it;
+       bit-exact output with the D0 and MU written during the reset
      - R2, S2
    * - ``test=reset_apb``
      - ``presetn`` alone for 50 ns with slots in flight and an APB read in the first cycle after
@@ -126,14 +127,61 @@ with a random phase. Cycle counts are at ``LANES`` = 2, where the steady period 
    * - ``test=apb``
      - unmapped and unaligned addresses, writes to ID, every byte strobe pattern that matters,
        back-to-back transfers, W1C of FRAME_ERR with and without ``apb_pstrb[0]``, STATUS reads
-       during traffic and while ``rst_n`` is low
+       during traffic and while ``rst_n`` is low, STATUS read back to back across the history
+       restart of a framing error on an idle block
      - ``apb_pslverr`` and read data of every access; BUSY seen during traffic; FRAME_ERR kept
-       through a main-domain reset and cleared during it
+       through a main-domain reset and cleared during it; FILL never changes between two reads
+       that show BUSY = 0
      - R2
+   * - ``test=saturation``
+     - 29 snapshots that carry one sample on every port and subband, so that only beam 0 at
+       tap 0 is nonzero: 11 small, 4 with a large target at MU = 0, then 11 at full scale with
+       MU = 15, then a probe and two more at MU = 0
+     - bit-exact output with every weight saturated and an error of about 2^21 before its
+       saturation, in both lanes
+     -
 
 The weight-bank hazards of R7 and the SRAM use of S1 are checked by assertions in the RTL, which
 fire in every run. R1 is covered by the four-state reset simulation, and R4 by the test of the
 RTL against the model at every ``LANES``.
+
+Full-scale errors
+~~~~~~~~~~~~~~~~~
+
+No plane-wave stimulus drives the weights into saturation, so ``test=saturation`` builds the
+sequence of coefficient 0 by hand. We found it with the reference model, and the bench's own
+reference checks every output value. Eleven slots of 256 + 256j and four slots of −32,767j at
+MU = 0 push every weight to −4 + 4j. MU = 15 then holds the weights (each increment rounds to 0)
+while eight slots of 32,767 + 32,767j and three of −32,767 − 32,767j fill the history. The probe
+slot (2,000j, at MU = 0) gives an error whose imaginary part is 2^21 + 1,904 before saturation.
+A lane that kept the low 16 bits (1,904) instead of the saturated 32,767 would update the weights
+by a different amount, and the prediction of that same slot would show it. Coefficient 1 takes
+the same sequence in the other lane, and coefficients 16 and 17 take its conjugate and its
+product with −j, which bring the error near −2^21 in the imaginary part and near 2^21 in the
+real part.
+
+Mutants
+-------
+
+The sign-off mutant check draws 50 mutants from the RTL, and a survivor needs either a better
+test or the reason why no test can catch it. Three survived the eight original runs, and two of
+them are now caught:
+
+* The status crossing's take condition stuck at 1 for FILL makes FILL follow the holding
+  register in every ``pclk`` cycle, about two cycles ahead of BUSY and SLOT. After a framing
+  error on an idle block, STATUS then shows FILL = 0 with BUSY = 0 before it shows the clear as
+  BUSY = 1. The apb run reads STATUS back to back across that restart and fails on it. The check
+  rests on the specification alone, because FILL changes only while the block is busy. The reads
+  across a main-domain reset do not catch this mutant, because the holding register takes a
+  fresh word in the first cycle after the reset, before the APB side sees the reset end.
+* Bit 21 of the lane's error difference stuck at 0 in the upper saturation compare is caught by
+  the saturation run (see Full-scale errors).
+
+The third, bit 3 of the weight clear address inverted, is an equivalent mutant. The clear writes
+zero to every address of a weight bank exactly once, and inverting one address bit only changes
+the order of those writes, so no output can differ. It is not tested. With the nine runs, 29 of
+the 30 mutants drawn over all modules and all 20 drawn in control logic are caught, and this one
+is the only survivor.
 
 Figures and timing
 ------------------
@@ -149,38 +197,42 @@ On the RTL at ``LANES`` = 2 the runs gave these results (``+verilator+seed+1``).
      - figures
    * - ``test=workload``
      - 294,296
-     - 1.9
-     - slot_cycles 7,304, lanes 2, error 0.4505 to 0.0047 (factor 96)
+     - 1.8
+     - slot_cycles 7,304, lanes 2, error 0.4504 to 0.0047 (factor 96)
    * - ``test=slow_source``
      - 80,286
      - 0.6
      - slot_cycles 12,154 against 12,288
    * - ``test=backpressure``
      - 170,355
-     - 1.1
+     - 1.0
      -
    * - ``test=framing``
      - 164,287
-     - 1.2
+     - 0.9
      -
    * - ``test=config``
      - 258,599
-     - 1.6
+     - 1.5
      -
    * - ``test=reset_main``
-     - 207,850
-     - 1.0
+     - 207,868
+     - 1.1
      -
    * - ``test=reset_apb``
      - 203,547
-     - 1.1
+     - 1.2
      -
    * - ``test=apb``
-     - 37,084
+     - 37,145
      - 0.2
      -
+   * - ``test=saturation``
+     - 213,952
+     - 1.3
+     -
 
-The eight runs take about 8.6 s of CPU time together. The convergence factor of the workload run
+The nine runs take about 9.5 s of CPU time together. The convergence factor of the workload run
 is far above the reference model's 5.0 on its own channel, because our channel has less noise for
 its amplitude. The check uses the model's windows and its threshold.
 
@@ -197,6 +249,13 @@ Readings of the specification
 * A good slot that carries a new D0 restarts the history and becomes its first slot.
 * The late ``snap_last`` on beat 1,029 gives two framing errors (the missing one on beat 1,023
   and the early one that ends the resynchronization).
+* FILL changes only at a history restart or when a slot enters the history, and BUSY is 1 at
+  both. So two STATUS reads in a row that both show BUSY = 0 must show the same FILL. The
+  shortest busy period, a clear, lasts 256 ``clk`` cycles (about 30 ``pclk`` cycles), far longer
+  than one read.
+* Once STATUS has shown MAIN_RESET = 1, a later read must not show a FILL or SLOT from before the
+  reset. They read 0 until a new good slot can have reached the history, which takes more than
+  the 40 reads that the bench checks.
 * ``snap_ready`` may rise one cycle after the main domain leaves reset. While the predictor is
   disabled the bench requires it high from the second cycle on.
 
@@ -218,3 +277,9 @@ We saw the bench fail on bad input in three ways: a reference with the NLMS shif
 and one with the D0 window moved by one tap, both failed the workload run at the first nonzero
 prediction (slot 8, coefficient 0), and a stand-in design whose ``snap_ready`` ignored the reset
 failed the APB run at the first reset.
+
+The checks added for the surviving mutants failed on copies of the RTL with each mutant put in
+by hand. The saturation run failed on slot 30, coefficient 1 (0x80001f36 against the reference
+0x80001e4a), and the apb run failed with FILL going from 2 to 0 while BUSY read 0. The reads
+across a main-domain reset failed in the reset_main run on a copy whose APB side kept FILL and
+SLOT through the reset (STATUS 0x00000010 in the first read after it).

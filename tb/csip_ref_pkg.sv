@@ -383,6 +383,18 @@ package csip_ref_pkg;
             end
       return frame;
     endfunction
+
+    // Every port and subband carries one sample per receive antenna and polarization, so only
+    // beam 0 at delay 0 is nonzero and it carries that sample exactly.
+    function snapshot flat(cplx_t value[2][2]);
+      snapshot frame;
+      frame = new;
+      for (int sb = 0; sb < 32; sb++)
+        for (int rx = 0; rx < 2; rx++)
+          for (int p = 0; p < 16; p++)
+            frame.beat[(sb * 2 + rx) * 16 + p] = {pack_sample(value[rx][1]), pack_sample(value[rx][0])};
+      return frame;
+    endfunction
   endclass
 
 endpackage

@@ -1244,7 +1244,78 @@ module csip_tb;
     pass();
   endtask
 
+  // Weights and errors at full scale
+
+  // Only beam 0 at tap 0 is nonzero, so coefficients 0 and 1 (lanes 0 and 1) take the
+  // sequence as it is, and 16 and 17 take its conjugate and its product with -j. The error
+  // before saturation then comes near 2^21 in the imaginary part with both signs and in the
+  // real part.
+  function automatic snapshot flat_snapshot(cplx_t value);
+    cplx_t pattern[2][2];
+    pattern[0][0] = value;
+    pattern[0][1] = value;
+    pattern[1][0] = cx(value.re, -value.im);
+    pattern[1][1] = cx(value.im, -value.re);
+    return stim.flat(pattern);
+  endfunction
+
+  task automatic send_flat(int count, cplx_t value);
+    repeat (count)
+      send(flat_snapshot(value));
+  endtask
+
+  task automatic set_step(int mu);
+    pause_between_slots();
+    apb_align();
+    apb_write(ADDR_STEP, mu);
+    wait_settled();
+  endtask
+
+  task automatic test_saturation();
+    // Small history and a large target at MU = 0 drive every weight to -4 + 4j.
+    configure(1, 0, 0);
+    send_flat(11, cx(256, 256));
+    send_flat(4, cx(0, -32767));
+
+    // MU = 15 holds the weights while full-scale samples fill the history.
+    set_step(15);
+    send_flat(8, cx(32767, 32767));
+    send_flat(3, cx(-32767, -32767));
+
+    // The error's imaginary part is now 2^21 + 1,904 before saturation.
+    set_step(0);
+    send_flat(1, cx(0, 2000));
+    send_flat(2, cx(500, -300));
+    idle_status();
+    pass();
+  endtask
+
   // Resets of the main domain
+
+  // STATUS is read back to back across a main-domain reset. Once MAIN_RESET has been seen, FILL
+  // and SLOT must read 0 until a new slot can reach the history, so no status word from before
+  // the reset may show again after it.
+  task automatic poll_status_across_reset();
+    logic [31:0] data;
+    bit error;
+    bit seen_reset;
+    int after;
+    seen_reset = 0;
+    after = 0;
+    apb_align();
+    for (int i = 0; i < 400 && after < SETTLE_PCLK; i++) begin
+      apb_transfer(0, ADDR_STATUS, 0, 0, data, error);
+      if (data[0]) begin
+        seen_reset = 1;
+      end else if (seen_reset) begin
+        after++;
+        if (data[7:4] != 0 || data[31:16] != 0)
+          fail($sformatf("STATUS %h in read %0d after the main domain left reset", data, after));
+      end
+    end
+    if (!seen_reset)
+      fail("STATUS.MAIN_RESET never seen during a main-domain reset");
+  endtask
 
   task automatic reset_sweep_main(int points);
     int enable;
@@ -1257,8 +1328,13 @@ module csip_tb;
       stim.window_offset = k % 4;
       apb_write(ADDR_CTRL, enable);
       offset_ps = longint'(k) * pclk_half_ps + $urandom_range(0, int'(pclk_half_ps));
-      #(offset_ps * 1ps);
-      reset_pulse(1, 0, 50000, next_snapshot());
+      fork
+        begin
+          #(offset_ps * 1ps);
+          reset_pulse(1, 0, 50000, next_snapshot());
+        end
+        poll_status_across_reset();
+      join
       wait_settled();
       send(next_snapshot());
       idle_status();
@@ -1276,7 +1352,10 @@ module csip_tb;
 
     $display("bench: rst_n alone in mid-traffic");
     wait_mid_traffic();
-    reset_pulse(1, 0, 50000, next_snapshot());
+    fork
+      reset_pulse(1, 0, 50000, next_snapshot());
+      poll_status_across_reset();
+    join
     run_slots(2);
     idle_status();
 
@@ -1380,6 +1459,26 @@ module csip_tb;
 
   // APB corner cases
 
+  // FILL changes only at a history restart or when a slot enters the history, and the block is
+  // busy at both, so two STATUS reads in a row that show BUSY = 0 must show the same FILL. The
+  // poll ends when STATUS shows the idle block with an empty history.
+  task automatic poll_fill_across_restart();
+    logic [31:0] data;
+    logic [31:0] previous;
+    bit error;
+    apb_align();
+    apb_transfer(0, ADDR_STATUS, 0, 0, previous, error);
+    for (int i = 0; i < 400; i++) begin
+      apb_transfer(0, ADDR_STATUS, 0, 0, data, error);
+      if (!previous[2] && !data[2] && data[7:4] != previous[7:4])
+        fail($sformatf("STATUS.FILL went from %0d to %0d while BUSY read 0", previous[7:4], data[7:4]));
+      if (!data[2] && data[7:4] == 0)
+        return;
+      previous = data;
+    end
+    fail("STATUS never showed the history restart");
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     snapshot frame;
@@ -1458,6 +1557,7 @@ module csip_tb;
     frame.last_at = 99;
     frame.beat = new[100](frame.beat);
     send(frame);
+    poll_fill_across_restart();
     idle_status();
     apb_align();
     apb_write(ADDR_STATUS, 32'hFFFF_FFFD);
@@ -1502,6 +1602,7 @@ module csip_tb;
       "reset_main": test_reset_main();
       "reset_apb": test_reset_apb();
       "apb": test_apb();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
