@@ -220,3 +220,29 @@ proc csip_band_top {} {
     }
     return [expr {double($lowest) / $dbu - $::csip(macro_halo)}]
 }
+
+# The RTL's tie-off of a scan output (a TIELO, and the buffer that
+# synthesis put behind it) is left driving nothing once the port moves to
+# its chain, so it goes, or the netlist would drive the port twice.
+proc remove_tie_off {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} {
+            return
+        }
+        set input "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {$input ne "NULL" && [llength [$input getITerms]] == 0 && ![llength [$input getBTerms]]} {
+            odb::dbNet_destroy $input
+            return
+        }
+        set net $input
+    }
+}

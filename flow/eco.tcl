@@ -64,6 +64,20 @@ set reports [csip_env CSIP_REPORTS]
 file mkdir $reports
 set lines [back_timing "eco start"]
 
+# Scan outputs left with their RTL tie-off as a second driver
+set removed 0
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} {
+        continue
+    }
+    set twin [$block findNet [$bterm getName]]
+    if {$twin ne "NULL" && $twin ne [$bterm getNet]} {
+        remove_tie_off $twin
+        incr removed
+    }
+}
+lappend lines "eco: $removed scan output tie-offs removed"
+
 lassign [back_slacks ss] setup_wns
 lassign [back_slacks ff] - - ff_hold_wns
 lassign [back_slacks ss] - - ss_hold_wns
@@ -118,8 +132,6 @@ if {$setup_wns >= 0 && $ff_hold_wns >= 0 && $ss_hold_wns >= 0 && [back_electrica
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
     detailed_route \
         -output_drc $reports/eco_drc.rpt \
-        -bottom_routing_layer M1 \
-        -top_routing_layer $csip(max_routing_layer) \
         -droute_end_iter 64 \
         -verbose 1
     if {![design_is_routed]} {

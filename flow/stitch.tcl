@@ -125,13 +125,7 @@ foreach entry $chains {
     set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
-    if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
-        set tie [[lindex [$tied getITerms] 0] getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $tied
-        }
-    }
+    remove_tie_off $tied
     lappend report [format "%2d %-4s %5d %s %s" $port $root [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 

@@ -31,7 +31,7 @@ for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\
 
 NAME = r"(\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)"
 instances = {}
-for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((\s*\..*?)\);", text, re.S | re.M):
+for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((\s*\..*?|\s*)\);", text, re.S | re.M):
     pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(\s*" + NAME + r"?\s*\)", body)}
     instances[name.strip()] = (master, pins)
 aliases = dict((left.strip(), right.strip()) for left, right in
@@ -110,6 +110,9 @@ for path in sorted(glob.glob(os.path.join(kit, "lib", "asap7sc7p5t_*_TT_nldm_*.l
 models = []
 for master in used:
     if master == "fakeram_256x64":
+        continue
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        models.append(f"module {master} ();\nendmodule\n")
         continue
     body = libraries.get(master)
     if body is None:

@@ -1,0 +1,68 @@
+# csip: Doppler-domain Type II CSI predictor
+
+csip turns each slot's channel snapshot from the NR handset modem's channel estimator into
+predicted Type II CSI coefficients for the report encoder. A 16-point beam DFT and a 32-point
+delay DFT with an eight-tap window give 512 coefficients a slot, a twelve-slot history keeps them,
+and two order-8 complex NLMS predictor lanes emit each coefficient four slots ahead. The block is
+one flat level on ASAP7 at 860.16 MHz with 24 fakeram_256x64 macros, built from the yield-approved
+reduced cell list.
+
+![placed layout, run p1](doc/layout_placed.png)
+
+The picture is the detailed placement of run p1 (commit 3188f32). The design is **not signed
+off**: the flow has reached detailed placement, and the clock tree, routing and sign-off runs are
+still open.
+
+## Targets and results
+
+Figures are from the runs named, recorded in [runs/runs.rst](runs/runs.rst).
+
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS −17.0 ps, TNS −365 ps, placed, ideal clocks | p1 | open (no tree, no routing) |
+| hold | 8 ps uncertainty, SS and FF | not measured | | open |
+| APB clock | 100 MHz, asynchronous | placed paths meet | p1 | open |
+| throughput | 6,144 cycles a slot at four lanes, 12,288 at two (slot cycles x lanes at most 24,576) | 7,304 cycles at two lanes (14,608) | bench `test=workload` | met on RTL |
+| function | bench, coverage, mutants | all eight runs pass; coverage 90% lines and branches met; 47 of 50 mutants caught | `make bench` | met on RTL |
+| placed instances | about 50,000 | 111,275 | p1 | missed (see below) |
+| outline | 1.4 : 1, 56% starting utilization | 275.08 x 196.29 um, 56.0% | p1 | met |
+| edges | snapshot west, coefficients east, APB, clocks and scan south | all ports on their edges | p1 floorplan check | met |
+| layers | signals M1 to M7, power on M8 and M9 | M9 straps are the supply pins; no signal routing yet | p1 | open |
+| Vt mix | SLVT at most 28% of instances | 0% in the netlist | s4 | open (repair adds SLVT) |
+| cell list | no instance outside the approved list | synthesized and placed netlists pass | p1 | open (later stages) |
+| static IR drop | 3% per rail, SRAMs at 3 mW | not measured | | open |
+| scan | full scan, 16 chains, clock gating throughout | 10,236 scan flops in 15 `clk` chains and one `pclk` chain | p1 | open (shift simulation) |
+
+The plan assumed about 50,000 placed instances. Two lanes, the smallest allowed count, give
+111,275, because the two DFTs alone synthesize to about 49,000 cells with their full-precision
+butterflies and products. The record [runs/synth-lanes.rst](runs/synth-lanes.rst) gives the count
+per unit and the estimate for each lane count.
+
+## Using it
+
+The tools the project needs are on the `chip` machine: the `signoff` command (the project's
+sign-off), OpenROAD and ORFS (`$FLOW_HOME`) with the asap7 platform, Yosys, Verilator, Icarus
+Verilog and Python 3.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the reference model's self-test, the four-state reset check, RTL against the model at ``LANES`` = 2, 4 and 6, the flow through placement with its checks, and the early sign-off run |
+| `make place` | approved kit views, synthesis and the flow to detailed placement, under `build/csip/` |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/csip.toml` and the project's own checks |
+
+Only `SIGNOFF PASS` from `signoff` signs the design off. Items that do not pass yet are listed,
+each with its figure and reason, in `signoff/pending` and `tb/pending`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the Verilog, one module per file |
+| `tb/` | the self-checking top-level bench and its reference; `tb/models/` holds behavioural models of the two kit cells for the project's own simulations |
+| `model/` | the bit-exact reference model in Python |
+| `tests/` | the project's own tests: unit benches, RTL against the model, the four-state reset check |
+| `constraints/` | the SDC of each mode (`func`, `shift`) |
+| `flow/` | cell-list setup and compliance scripts, ORFS synthesis settings and the Tcl stages |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `doc/` | the plan, the interface specification, integration notes, the design review |
+| `runs/` | the table of runs and a record of each run that decided something |
