@@ -85,27 +85,28 @@ First round
        compared synthesized cells with placed instances.
      - medium
      - A placed estimate for each allowed ``LANES``, from the first synthesis at four lanes.
-     - first synthesis run record in runs/
+     - runs s1 and s2 (runs, First synthesis and the lane count)
    * - R10
      - The floorplan did not fit: nine single-function columns and their channels need 250 um of a
        240 um core, and the stated core gave 57.8% rather than 56%.
      - medium
      - Core from the measured area at 56%; eight mixed columns of three in data-flow order;
        non-lane logic in the south band.
-     - floorplan and placement run, floorplan check in CI
+     - run p1 (runs, First placements) and the floorplan check in CI
    * - R11
      - The register-to-register budget left out clock to output and setup (about 965 ps with LVT
        flops, not 1,060), so a one-stage complex product and accumulate misses by about 100 ps.
      - medium
      - Multipliers in two stages, with the accumulate in its own stage.
-     - placed timing at SS, recorded in runs/
+     - run p1 (runs, First placements): −17.0 ps placed at SS, within 5% of the period
    * - R12
      - SRAM clock pins (25 fF) break the 60 ps clock slew limit from ordinary leaves, and their
        50 ps input hold at FF needs 600 to 1,200 buffers without delay cells.
      - medium
      - The SRAMs get their own branch with a strong leaf near each pin, arriving about 30 ps
        before the register leaves.
-     - clock tree run (not yet run)
+     - clock tree run c1 (runs, First clock tree): every SRAM clock pin 4 to 44 ps ahead of the
+       register mean at SS with a 29 ps slew; 25 of 4,309 hold buffers at SRAM inputs
 
 Second round
 ------------

@@ -87,7 +87,7 @@ foreach entry $order {
     if {$x + $macro_width > $core_x1} {
         set x [expr {$core_x1 - $macro_width}]
     }
-    set y [expr {$top - ($level + 1) * $macro_height}]
+    set y [expr {$top - ($level + 1) * $macro_height - $level * $csip(macro_gap_y)}]
     set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM

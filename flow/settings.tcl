@@ -13,6 +13,9 @@ set csip(macro_master) fakeram_256x64
 set csip(column_height) 3
 set csip(min_channel) 10.0
 set csip(macro_halo) 2.0
+# Macros stacked flush left M4 spacing markers at the pins next to the
+# abutting edge (16 in run r1), so a column keeps a gap between them.
+set csip(macro_gap_y) 1.92
 set csip(macro_orients) {R0 MY}
 # M4 tracks lie at 0.012 + 0.048 k, and the macro pins 0.060 above its
 # origin, so an origin on 0.048 puts every pin on a track.

@@ -77,3 +77,23 @@ before placement is an unplaced check with ideal clocks at SS.
      - n/a
      - see record
      - place-p1
+   * - c1
+     - 3287424
+     - clock tree and repair
+     - +6.6
+     - 0
+     - +7.4 (FF)
+     - n/a
+     - n/a
+     - see record
+     - cts-c1
+   * - r1
+     - 3287424
+     - detailed route
+     - +5.6 (global route)
+     - 0
+     - +5.2 (FF, global route)
+     - 0
+     - 16 (router)
+     - see record
+     - route-r1
