@@ -7,11 +7,11 @@ and two order-8 complex NLMS predictor lanes emit each coefficient four slots ah
 one flat level on ASAP7 at 860.16 MHz with 24 fakeram_256x64 macros, built from the yield-approved
 reduced cell list.
 
-![placed layout, run p1](doc/layout_placed.png)
+![routed layout, run r1](doc/layout_routed.png)
 
-The picture is the detailed placement of run p1 (commit 3188f32). The design is **not signed
-off**: the flow has reached detailed placement, and the clock tree, routing and sign-off runs are
-still open.
+The picture is the routed layout of run r1 (tree and routing from commit 3287424 on the p1
+placement). The design is **not signed off**: the first routed database still has 16 router
+markers and small setup and hold misses, and its first sign-off run is listed below.
 
 ## Targets and results
 
@@ -19,22 +19,23 @@ Figures are from the runs named, recorded in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS −17.0 ps, TNS −365 ps, placed, ideal clocks | p1 | open (no tree, no routing) |
-| hold | 8 ps uncertainty, SS and FF | not measured | | open |
-| APB clock | 100 MHz, asynchronous | placed paths meet | p1 | open |
+| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS −11.3 ps, TNS −11.3 ps, routed and extracted (flow's own timer) | r1 | open |
+| hold | 8 ps uncertainty, SS and FF | SS +3.6 ps; FF −5.2 ps, TNS −11.4 ps | r1 | open |
+| APB clock | 100 MHz, asynchronous | paths meet | r1 | open (sign-off run) |
 | throughput | 6,144 cycles a slot at four lanes, 12,288 at two (slot cycles x lanes at most 24,576) | 7,304 cycles at two lanes (14,608) | bench `test=workload` | met on RTL |
-| function | bench, coverage, mutants | all eight runs pass; coverage 90% lines and branches met; 47 of 50 mutants caught | `make bench` | met on RTL |
-| placed instances | about 50,000 | 111,275 | p1 | missed (see below) |
+| function | bench, coverage, mutants | all nine runs pass; coverage of 90% lines and branches met; 29 of 30 and 20 of 20 mutants caught | `make bench` | met on RTL |
+| placed instances | about 50,000 | 116,892 after routing | r1 | missed (see below) |
 | outline | 1.4 : 1, 56% starting utilization | 275.08 x 196.29 um, 56.0% | p1 | met |
 | edges | snapshot west, coefficients east, APB, clocks and scan south | all ports on their edges | p1 floorplan check | met |
-| layers | signals M1 to M7, power on M8 and M9 | M9 straps are the supply pins; no signal routing yet | p1 | open |
-| Vt mix | SLVT at most 28% of instances | 0% in the netlist | s4 | open (repair adds SLVT) |
-| cell list | no instance outside the approved list | synthesized and placed netlists pass | p1 | open (later stages) |
-| static IR drop | 3% per rail, SRAMs at 3 mW | not measured | | open |
+| layers | signals M1 to M7, power on M8 and M9 | signal wiring M2 to M7; M9 straps are the supply pins | r1 | open (sign-off run) |
+| routing | no router marker | 16 M4 spacing markers at abutting macro edges; floorplan fixed since | r1 | open |
+| Vt mix | SLVT at most 28% of instances | set by repair; measured in the sign-off run | r1 | open |
+| cell list | no instance outside the approved list | synthesized and placed netlists pass | p1 | open (routed netlist) |
+| static IR drop | 3% per rail, SRAMs at 3 mW | not measured yet | | open |
 | scan | full scan, 16 chains, clock gating throughout | 10,236 scan flops in 15 `clk` chains and one `pclk` chain | p1 | open (shift simulation) |
 
 The plan assumed about 50,000 placed instances. Two lanes, the smallest allowed count, give
-111,275, because the two DFTs alone synthesize to about 49,000 cells with their full-precision
+about 117,000 after routing, because the two DFTs alone synthesize to about 49,000 cells with their full-precision
 butterflies and products. The record [runs/synth-lanes.rst](runs/synth-lanes.rst) gives the count
 per unit and the estimate for each lane count.
 
