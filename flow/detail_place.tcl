@@ -10,6 +10,9 @@ csip_check_timing
 remove_buffers
 set_max_fanout $csip(max_fanout) [current_design]
 estimate_parasitics -placement
+
+# Every port gets its own buffer, so that no port meets logic directly.
+buffer_ports -inputs -outputs
 repair_design
 
 # Setup repair before the tree, so that placed timing is judged on sized

@@ -81,13 +81,36 @@ lappend lines "eco: $removed scan output tie-offs removed"
 lassign [back_slacks ss] setup_wns
 lassign [back_slacks ff] - - ff_hold_wns
 lassign [back_slacks ss] - - ss_hold_wns
-if {$setup_wns >= 0 && $ff_hold_wns >= 0 && $ss_hold_wns >= 0 && [back_electrical] == 0} {
+# Ports that meet logic with no buffer of their own
+proc back_unbuffered_ports {} {
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+set unbuffered [back_unbuffered_ports]
+lappend lines "eco start: $unbuffered ports without their own buffer"
+if {$setup_wns >= 0 && $ff_hold_wns >= 0 && $ss_hold_wns >= 0 && [back_electrical] == 0 && $unbuffered == 0} {
     lappend lines "eco: nothing to repair"
 } else {
     # Repair with the extracted parasitics, then place the new cells
     remove_fillers
     set before [back_snapshot $block]
     global_route -start_incremental
+    if {$unbuffered} {
+        buffer_ports -inputs -outputs
+    }
     repair_design -slew_margin 5 -cap_margin 5
     repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 5 -verbose

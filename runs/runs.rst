@@ -97,3 +97,13 @@ before placement is an unplaced check with ideal clocks at SS.
      - 16 (router)
      - see record
      - route-r1
+   * - full1
+     - 3287424
+     - sign-off run on r1's routed database
+     - −11.3
+     - −11.3
+     - −2.7 (FF)
+     - 0
+     - 16 (router), 0 judged DRC
+     - 13,889
+     - signoff-full1
