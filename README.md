@@ -10,8 +10,11 @@ reduced cell list.
 ![routed layout, run r1](doc/layout_routed.png)
 
 The picture is the routed layout of run r1 (tree and routing from commit 3287424 on the p1
-placement). The design is **not signed off**: the first routed database still has 16 router
-markers and small setup and hold misses, and its first sign-off run is listed below.
+placement). The design is **not signed off**. The first sign-off run on the routed database (run full1,
+recorded in [runs/signoff-full1.rst](runs/signoff-full1.rst)) ended `SIGNOFF FAIL` with 23
+checks passed, among them gatesim, equivalence, crossings, DRC, LVS, power and IR drop, and with
+small setup, hold and slew misses, 53 unbuffered ports, 16 router markers, the RTL comparison's
+register pairing and the missing record open. Each stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -19,19 +22,19 @@ Figures are from the runs named, recorded in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS −11.3 ps, TNS −11.3 ps, routed and extracted (flow's own timer) | r1 | open |
-| hold | 8 ps uncertainty, SS and FF | SS +3.6 ps; FF −5.2 ps, TNS −11.4 ps | r1 | open |
-| APB clock | 100 MHz, asynchronous | paths meet | r1 | open (sign-off run) |
+| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS −11.3 ps at one endpoint, extracted | full1 | open |
+| hold | 8 ps uncertainty, SS and FF | FF −2.7 ps at 3 SRAM data inputs, both modes | full1 | open |
+| APB clock | 100 MHz, asynchronous | paths meet; crossings pass | full1 | met |
 | throughput | 6,144 cycles a slot at four lanes, 12,288 at two (slot cycles x lanes at most 24,576) | 7,304 cycles at two lanes (14,608) | bench `test=workload` | met on RTL |
 | function | bench, coverage, mutants | all nine runs pass; coverage of 90% lines and branches met; 29 of 30 and 20 of 20 mutants caught | `make bench` | met on RTL |
 | placed instances | about 50,000 | 116,892 after routing | r1 | missed (see below) |
 | outline | 1.4 : 1, 56% starting utilization | 275.08 x 196.29 um, 56.0% | p1 | met |
 | edges | snapshot west, coefficients east, APB, clocks and scan south | all ports on their edges | p1 floorplan check | met |
-| layers | signals M1 to M7, power on M8 and M9 | signal wiring M2 to M7; M9 straps are the supply pins | r1 | open (sign-off run) |
-| routing | no router marker | 16 M4 spacing markers at abutting macro edges; floorplan fixed since | r1 | open |
-| Vt mix | SLVT at most 28% of instances | set by repair; measured in the sign-off run | r1 | open |
-| cell list | no instance outside the approved list | synthesized and placed netlists pass | p1 | open (routed netlist) |
-| static IR drop | 3% per rail, SRAMs at 3 mW | not measured yet | | open |
+| layers | signals M1 to M7, power on M8 and M9 | signal wiring M2 to M7; M9 straps are the supply pins; grid passes | full1 | met |
+| routing | no router marker; DRC and LVS clean | 16 M4 spacing markers at abutting macro edges (floorplan fixed since); DRC and LVS pass | full1 | open |
+| Vt mix | SLVT at most 28% of instances | 0.7% (760 of 108,542 cells) | r1, own check | met |
+| cell list | no instance outside the approved list | synthesized, placed and routed netlists pass | r1, own check | met |
+| static IR drop | 3% per rail, SRAMs at 3 mW | within the limit on both rails (150.5 mW on the workload) | full1 | met |
 | scan | full scan, 16 chains, clock gating throughout | 10,236 scan flops in 15 `clk` chains and one `pclk` chain | p1 | open (shift simulation) |
 
 The plan assumed about 50,000 placed instances. Two lanes, the smallest allowed count, give
