@@ -27,18 +27,18 @@ Figures are from the runs named, recorded in [runs/runs.rst](runs/runs.rst).
 | APB clock | 100 MHz, asynchronous | paths meet; crossings pass | full1 | met |
 | throughput | 6,144 cycles a slot at four lanes, 12,288 at two (slot cycles x lanes at most 24,576) | 7,304 cycles at two lanes (14,608) | bench `test=workload` | met on RTL |
 | function | bench, coverage, mutants | all nine runs pass; coverage of 90% lines and branches met; 29 of 30 and 20 of 20 mutants caught | `make bench` | met on RTL |
-| placed instances | about 50,000 | 116,892 after routing | r1 | missed (see below) |
-| outline | 1.4 : 1, 56% starting utilization | 275.08 x 196.29 um, 56.0% | p1 | met |
+| placed instances | about 50,000 | 108,542 placed cells besides taps and fill | full1 | missed (see below) |
+| outline | 1.4 : 1, 56% starting utilization | die 275.67 x 196.83 um (1.40 : 1); 56.0% at the start, 59.3% routed | p1, full1 | met |
 | edges | snapshot west, coefficients east, APB, clocks and scan south | all ports on their edges | p1 floorplan check | met |
 | layers | signals M1 to M7, power on M8 and M9 | signal wiring M2 to M7; M9 straps are the supply pins; grid passes | full1 | met |
 | routing | no router marker; DRC and LVS clean | 16 M4 spacing markers at abutting macro edges (floorplan fixed since); DRC and LVS pass | full1 | open |
 | Vt mix | SLVT at most 28% of instances | 0.7% (760 of 108,542 cells) | r1, own check | met |
 | cell list | no instance outside the approved list | synthesized, placed and routed netlists pass | r1, own check | met |
-| static IR drop | 3% per rail, SRAMs at 3 mW | within the limit on both rails (150.5 mW on the workload) | full1 | met |
+| static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV) on the worst rail, with 150.5 mW on the workload | full1 | met |
 | scan | full scan, 16 chains, clock gating throughout | 10,236 scan flops in 15 `clk` chains and one `pclk` chain | p1 | open (shift simulation) |
 
 The plan assumed about 50,000 placed instances. Two lanes, the smallest allowed count, give
-about 117,000 after routing, because the two DFTs alone synthesize to about 49,000 cells with their full-precision
+108,542 placed cells after routing, because the two DFTs alone synthesize to about 49,000 cells with their full-precision
 butterflies and products. The record [runs/synth-lanes.rst](runs/synth-lanes.rst) gives the count
 per unit and the estimate for each lane count.
 
