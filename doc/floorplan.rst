@@ -88,8 +88,9 @@ W(l, b) is ``g_lane[l].u_lane/g_wbank[b].u_bank/u_ram``, with four weight banks 
 ``LANES`` = 2. The floorplan script finds the macros by
 their master and sorts them by these names, so a macro that matches none of them stops the flow.
 
-The outer columns are flush with the west and east core edges, and the three macros of a column
-abut. The width left over is split equally between the seven channels:
+The outer columns are flush with the west and east core edges. The three macros of a column stand
+1.92 um apart, because macros that abut left spacing markers on the M4 pins next to the shared
+edge in the first routing (run r1). The width left over is split equally between the seven channels:
 
    channel = (270.76 − 8 × 16.72) / 7 = 19.57 um
 
@@ -97,7 +98,7 @@ which is nearly twice the 10 um that a pin channel needs. The columns are flush 
 core edge. Their top lies on the nearest multiple of 0.048 um below the core top (210.048 um),
 because the M4 tracks lie at 0.012 + 0.048k um and each macro pin 0.060 um above the macro's
 origin, so every pin then sits on a track. The top is at 194.112 um and the stack of three is
-126 um tall, which leaves a band of 66.0 um under the macros.
+129.84 um tall with its two gaps, which leaves a band of about 62 um under the macros.
 
 Rows stop 2 um short of every macro, and no cell is placed in that halo.
 
@@ -109,7 +110,7 @@ beside the snapshot pins, the delay DFT under the transpose and history columns,
 the register file and the synchronizers in the middle, and the output merge at its east end beside
 the coefficient pins. The lanes sit in the channels beside the history and weight columns. The
 placer finds these places from the connections to the macros and pins, and the flow sets no
-region. The band is 66.0 um tall rather than the 45 um of the first estimate, because the logic
+region. The band is about 62 um tall rather than the 45 um of the first estimate, because the logic
 came out larger than estimated.
 
 Pins

@@ -119,7 +119,8 @@ dict for {x column} $columns {
         expect {[lindex $macro 1] == $x} "[lindex $macro 7] is out of its column"
     }
     for {set i 1} {$i < [llength $column]} {incr i} {
-        expect {[lindex $column $i 4] == [lindex $column [expr {$i - 1}] 2]} "[lindex $column $i 7] does not abut the macro above it"
+        set gap [expr {[lindex $column [expr {$i - 1}] 2] - [lindex $column $i 4]}]
+        expect {$gap == round($csip(macro_gap_y) * $dbu)} "[lindex $column $i 7] lies [format %.3f [um $gap]] um below the macro above it, not $csip(macro_gap_y) um"
     }
     if {$previous_right ne ""} {
         set gap [um [expr {$x - $previous_right}]]
