@@ -59,3 +59,8 @@ signal port on its edge, macros in R0 and MY, 15 ``clk`` chains of 676 or 677 fl
 ``pclk`` chain of 84. The approved-cell check passed on the netlist and the placed database.
 Global placement is routability driven only, because the timing-driven mode spent over 20 minutes
 in its own repair.
+
+Run ``p2`` repeated the placement from a clean checkout of commit dca970b, with every port
+buffered and 1.92 um between the macros of a column: setup WNS +3.4 ps and TNS 0 at SS, 111,542
+instances and 58.2% utilization. Its floorplan check failed once, because the check still
+required abutting macros; the check now holds each column to its gaps.

@@ -107,3 +107,13 @@ before placement is an unplaced check with ideal clocks at SS.
      - 16 (router), 0 judged DRC
      - 13,889
      - signoff-full1
+   * - p2
+     - dca970b
+     - detailed placement from a clean checkout (CI steps), ports buffered, columns gapped
+     - +3.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - see p1
+     - place-p1
