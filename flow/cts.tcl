@@ -105,7 +105,64 @@ clock_tree_synthesis \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
     -repair_clock_nets \
+    -balance_levels \
     -dont_use_dummy_load
+
+# Registers left on a trunk net
+# A register that hangs on a net which also drives tree buffers sees the
+# trunk's whole wire: one such pin had 139 ps of clock slew at TT in run
+# full1. Each moves to the nearest tree buffer below that net.
+proc back_move_trunk_sinks {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach driver [$block getInsts] {
+        if {![string match clkbuf_* [$driver getName]]} {
+            continue
+        }
+        set net [[$driver findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set buffers {}
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match clkbuf_* [$inst getName]]} {
+                lappend buffers $inst
+            } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+                lappend sinks $iterm
+            }
+        }
+        if {![llength $buffers]} {
+            continue
+        }
+        foreach iterm $sinks {
+            lassign [back_location [$iterm getInst]] x y
+            set best ""
+            set best_distance 1e30
+            foreach buffer $buffers {
+                lassign [back_location $buffer] buffer_x buffer_y
+                set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $buffer
+                    set best_distance $distance
+                }
+            }
+            $iterm disconnect
+            $iterm connect [[$best findITerm Y] getNet]
+            puts [format "trunk sink %s moved to %s, %.1f um away" \
+                [[$iterm getInst] getName] [$best getName] $best_distance]
+            incr moved
+        }
+    }
+    return $moved
+}
+set trunk_sinks [back_move_trunk_sinks]
+puts "Registers moved off trunk nets: $trunk_sinks"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -334,7 +391,7 @@ foreach corner {ss ff} {
     lappend lines [format "cts: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
         {*}[back_slacks $corner]]
 }
-lappend lines "cts: $hold_buffers hold buffers, [llength $branches] SRAM branches, [llength [$block getInsts]] instances"
+lappend lines "cts: $hold_buffers hold buffers, [llength $branches] SRAM branches, $trunk_sinks registers moved off trunk nets, [llength [$block getInsts]] instances"
 puts [join $lines \n]
 set channel [open $reports/cts.txt w]
 puts $channel [join $lines \n]

@@ -101,7 +101,13 @@ proc back_unbuffered_ports {} {
 
 set unbuffered [back_unbuffered_ports]
 lappend lines "eco start: $unbuffered ports without their own buffer"
-if {$setup_wns >= 0 && $ff_hold_wns >= 0 && $ss_hold_wns >= 0 && [back_electrical] == 0 && $unbuffered == 0} {
+# Sign-off's own extraction read hold at the SRAM data inputs up to 8 ps
+# worse than this session's (run full1), so the ECO repairs to margins
+# and starts whenever a slack is inside them.
+set eco_setup_margin 10
+set eco_hold_margin 12
+if {$setup_wns >= $eco_setup_margin && $ff_hold_wns >= $eco_hold_margin && $ss_hold_wns >= $eco_hold_margin \
+        && [back_electrical] == 0 && $unbuffered == 0} {
     lappend lines "eco: nothing to repair"
 } else {
     # Repair with the extracted parasitics, then place the new cells
@@ -112,8 +118,8 @@ if {$setup_wns >= 0 && $ff_hold_wns >= 0 && $ss_hold_wns >= 0 && [back_electrica
         buffer_ports -inputs -outputs
     }
     repair_design -slew_margin 5 -cap_margin 5
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 5 -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
     # Only new and resized cells move in legalization.
     foreach inst [$block getInsts] {

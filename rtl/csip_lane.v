@@ -197,9 +197,10 @@ module csip_lane #(
     reg [7:1] half_s;
     reg [7:1] first_s;
     reg [7:1] last_s;
-    reg [2:0] coef_s [1:7];
+    // Coefficient index of each stage: one plain register per stage (not an array),
+    // so that every flip-flop keeps its RTL name through synthesis.
+    reg [2:0] coef_s1, coef_s2, coef_s3, coef_s4, coef_s5, coef_s6, coef_s7;
 
-    integer stage;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -211,8 +212,7 @@ module csip_lane #(
             half_s    <= 7'd0;
             first_s   <= 7'd0;
             last_s    <= 7'd0;
-            for (stage = 1; stage <= 7; stage = stage + 1)
-                coef_s[stage] <= 3'd0;
+            {coef_s1, coef_s2, coef_s3, coef_s4, coef_s5, coef_s6, coef_s7} <= 21'd0;
         end else begin
             act_s     <= {act_s[6:1], active};
             valid_s   <= {valid_s[6:1], active && m_ok};
@@ -222,9 +222,8 @@ module csip_lane #(
             half_s    <= {half_s[6:1], half};
             first_s   <= {first_s[6:1], first};
             last_s    <= {last_s[6:1], last};
-            coef_s[1] <= coef;
-            for (stage = 2; stage <= 7; stage = stage + 1)
-                coef_s[stage] <= coef_s[stage - 1];
+            {coef_s1, coef_s2, coef_s3, coef_s4, coef_s5, coef_s6, coef_s7} <=
+                {coef, coef_s1, coef_s2, coef_s3, coef_s4, coef_s5, coef_s6};
         end
     end
 
@@ -292,7 +291,7 @@ module csip_lane #(
             sample_q <= POL ? rd_data[63:32] : rd_data[31:0];
         if (x0_s2)
             x0_q <= POL ? x0_data[63:32] : x0_data[31:0];
-        operand_q <= update_s[2] ? error_mem[coef_s[2]] : weight_half;
+        operand_q <= update_s[2] ? error_mem[coef_s2] : weight_half;
     end
 
     // Stage 3: partial products of conj(a) * b and the sample power
@@ -365,7 +364,7 @@ module csip_lane #(
         prod_re    <= sum_rr + sum_ii;
         prod_im    <= sum_ri - sum_ir;
         power_term <= square_sum[31:0];
-        shift_q    <= shift_mem[coef_s[4]];
+        shift_q    <= shift_mem[coef_s4];
         if (update_s[4] && !half_s[4])
             update_w <= weight_q;
     end
@@ -401,7 +400,7 @@ module csip_lane #(
     // a pass, so it needs neither a read multiplexer nor a write decoder.
     wire predict_step = act_s[5] && predict_s[5];
     wire predict_turn = predict_step && half_s[5];
-    wire group_final  = predict_turn && last_s[5] && (coef_s[5] == 3'd6);
+    wire group_final  = predict_turn && last_s[5] && (coef_s5 == 3'd6);
 
     wire               head_clk;
     wire               ring_clk;
@@ -557,8 +556,8 @@ module csip_lane #(
 
     always @(posedge gclk) begin
         if (valid_s[7] && error_s[7] && last_s[7]) begin
-            error_mem[coef_s[7]] <= {sat16(error_diff_im), sat16(error_diff_re)};
-            shift_mem[coef_s[7]] <= {2'b00, mu} + power_log;
+            error_mem[coef_s7] <= {sat16(error_diff_im), sat16(error_diff_re)};
+            shift_mem[coef_s7] <= {2'b00, mu} + power_log;
         end
     end
 
