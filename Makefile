@@ -28,6 +28,16 @@ test-lanes:
 test-xcheck:
 	bash tests/xcheck/run.sh
 
+# Own checks on bad inputs; the layout cases need a routed and a placed database
+.PHONY: test-checks test-checks-layout
+CHECKS_LAYOUT ?= $(CSIP_BUILD)
+test-checks: kit
+	CSIP_KIT_DIR=$(CSIP_KIT_DIR) bash tests/checks/run.sh
+
+test-checks-layout: kit
+	CSIP_KIT_DIR=$(CSIP_KIT_DIR) CHECKS_LAYOUT=$(CHECKS_LAYOUT) CHECKS_SYNTH=$(CSIP_NETLIST) \
+	    bash tests/checks/run.sh --layout
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 

@@ -28,6 +28,7 @@ step() {
 step model make test-model
 step bench make bench
 step xcheck make test-xcheck
+step checks make test-checks
 step lanes make test-lanes
 step flow make flow-ci
 step early make signoff-early

@@ -449,8 +449,9 @@ with no hold check, because every one of them ends in a synchronizer or a held h
 Floorplan, power and clock tree
 -------------------------------
 
-The floorplan description gives the floorplan and power grid in full, and its figures are those
-of the synthesis at ``LANES`` = 2. The main sizes follow from the synthesized area.
+The floorplan description gives the floorplan and power grid in full. The main sizes follow from
+the synthesized area of the frozen netlist (see RTL freeze below) at ``LANES`` = 2, as the floorplan
+stage computes them.
 
 .. list-table::
    :header-rows: 1
@@ -459,23 +460,26 @@ of the synthesis at ``LANES`` = 2. The main sizes follow from the synthesized ar
      - derivation
      - value
    * - core area
-     - (11,957 um² of cells + 24 × 16.72 um × 42 um of macros) / 0.56
-     - 51,447 um²
+     - (12,280 um² of cells + 24 × 16.72 um × 42 um of macros) / 0.56
+     - 52,029 um²
    * - die
      - 1.4 : 1, with a margin of 2.16 um around the core
-     - 273.46 um × 195.48 um
+     - 274.97 um × 196.56 um (54,048 um²)
    * - core
      - rounded to rows of 0.27 um and sites of 0.054 um
-     - 269.14 um × 191.16 um
+     - 270.65 um × 192.24 um
    * - macro columns
-     - eight columns of three macros, 8 × 16.72 um wide and 3 × 42 um tall
-     - 133.76 um × 126 um
+     - eight columns of three macros, 8 × 16.72 um wide and 3 × 42 um + 2 × 1.92 um tall
+     - 133.76 um × 129.84 um
    * - channel between columns
-     - (269.14 − 133.76) / 7
-     - 19.34 um
+     - (270.65 − 133.76) / 7
+     - 19.56 um
    * - south band
-     - core height less the column and the margin above it
-     - 65.1 um
+     - core below the lowest macro
+     - 62.4 um
+
+The 1.92 um between the macros of a column keeps the M4 pins of two macros apart. With the
+macros abutting, the router left 16 spacing markers at those edges (run r1).
 
 The macros stand flush with the north edge of the core in eight columns of three, in R0 or MY
 only, because their signal pins lie on M4 along one 42 um side. The columns alternate MY and R0
@@ -489,8 +493,8 @@ columns.
 
 Signals route on M1 to M7. The grid has VDD and VSS rails on M1 and M2, straps on M5, M6 and M7,
 and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The static drop must stay
-within 3% per rail with each SRAM counted at 3 mW, 72 mW for the 24 macros. The drop has not been
-analysed yet, and the strap pitches are a first choice to be checked against it.
+within 3% per rail with each SRAM counted at 3 mW, 72 mW for the 24 macros. The sign-off run full1 read 1.34% (9.4 mV) on the worst rail with these
+strap pitches.
 
 The ``clk`` tree is built at SS to the clock slew limit of 60 ps. Each SRAM clock pin is 25 fF,
 so the macros get a branch of their own with a strong leaf buffer a few um from each pin, arriving
@@ -498,7 +502,14 @@ about 30 ps before the register leaves. That clears the SRAMs' 50 ps input hold 
 hold buffers and gives their read paths 30 ps more. The flow's own checks hold each SRAM clock
 pin to 60 ps of slew and to 10 to 50 ps ahead of the register mean, and the ``clk`` skew at the
 registers to 58 ps (5% of the period). Port registers stay near the tree's mean arrival, as the
-port skew check requires. No clock tree run is recorded yet.
+port skew check requires. The run records give the tree's measured arrivals and spread.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that gave the lane's stage registers plain names, and the
+figures above are those of its synthesis. A later RTL change needs a reason from a report, a
+review or a failing test, and the run record that gives the reason names it.
 
 Unit interfaces
 ---------------

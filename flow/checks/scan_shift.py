@@ -74,6 +74,7 @@ def follow(net, depth=0):
 
 
 chains = []
+on_chain = set()
 for index in range(CHAINS):
     net = f"scan_in[{index}]"
     length = 0
@@ -93,11 +94,18 @@ for index in range(CHAINS):
             fail(f"chain {index} runs through {master}")
         length += 1
         inversions += 1
+        on_chain.add(item)
         if length > len(instances):
             fail(f"chain {index} loops")
         net = pins["QN"]
     chains.append((length, inversions % 2))
     print(f"scan: chain {index} has {length} flops and inverts {'odd' if inversions % 2 else 'even'}")
+
+# A flop cut out of its chain leaves the chain shorter but still shifting.
+off_chain = sorted(name.strip() for name, (master, _) in instances.items()
+                   if master.startswith(("SDF", "DFF")) and name not in on_chain)
+if off_chain:
+    fail(f"{len(off_chain)} flops on no chain, e.g. {off_chain[:4]}")
 
 # Cell models from the Liberty functions; flops, clock gates and ties by kind
 used = sorted({master for master, _ in instances.values()})

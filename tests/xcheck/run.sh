@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of the whole block in Icarus
-# usage: tests/xcheck/run.sh [rtl directory]   (LANES="2 4 6" by default)
+# usage: tests/xcheck/run.sh [rtl directory]   (LANES="2 4 6" and XCHECK_OUT=build/control/xcheck by default)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,7 +8,7 @@ rtl=$(cd "${1:-$root/rtl}" && pwd)
 models="$root/tb/models/ICGx1_ASAP7_75t_L.v $root/tb/models/fakeram_256x64.v"
 
 for lanes in ${LANES:-2 4 6}; do
-    out=$root/build/control/xcheck/lanes$lanes
+    out=${XCHECK_OUT:-$root/build/control/xcheck}/lanes$lanes
     mkdir -p "$out"
     rm -f "$out"/*
     echo "XCHECK LANES = $lanes"

@@ -217,6 +217,16 @@ module xcheck_tb;
 
     integer wait_cycles;
 
+    // Both synchronizers start in reset. Left at x, they would give an x
+    // reset for two cycles, in which "if (rst)" takes its else branch and
+    // clears registers that have no reset of their own.
+    initial begin
+        dut.u_rst_sync.stage1 = 1'b0;
+        dut.u_rst_sync.stage2 = 1'b0;
+        dut.u_prst_sync.stage1 = 1'b0;
+        dut.u_prst_sync.stage2 = 1'b0;
+    end
+
     initial begin
         #(RESET_PS);
         rst_n = 1'b1;

@@ -1,0 +1,149 @@
+#!/usr/bin/env bash
+# The project's own checks, each on a deliberately bad input and, where cheap, on a good one
+# usage: tests/checks/run.sh [--layout]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+layout=0
+for argument in "$@"; do
+    case $argument in
+        --layout) layout=1 ;;
+        *) echo "usage: tests/checks/run.sh [--layout]" >&2; exit 2 ;;
+    esac
+done
+
+out=build/checks
+inputs=$out/inputs
+logs=$out/logs
+kit=${CSIP_KIT_DIR:-build/kit}
+layout_dir=${CHECKS_LAYOUT:-build/csip}
+synth_netlist=${CHECKS_SYNTH:-build/csip/synth.v}
+openroad_run="openroad -exit -no_init -no_splash -threads 3"
+rm -rf "$inputs" "$logs" "$out/xcheck" "$out/scan"
+mkdir -p "$inputs" "$logs"
+misses=0
+
+# Each check is held to its own verdict line, so that a crash or a missing
+# input before the check has judged anything counts as a miss.
+check_case() {
+    local name=$1 kind=$2 verdict=$3
+    shift 3
+    local log=$logs/$name.log
+    local start=$SECONDS
+    "$@" >"$log" 2>&1
+    local status=$?
+    local result
+    if [ "$kind" = bad ]; then
+        if [ $status -ne 0 ] && grep -Eq "$verdict" "$log"; then
+            result="failed as expected"
+        elif [ $status -eq 0 ]; then
+            result="UNEXPECTED PASS"
+        else
+            result="DID NOT RUN (exit $status, no verdict)"
+        fi
+    else
+        if [ $status -eq 0 ] && grep -Eq "$verdict" "$log"; then
+            result="passed as expected"
+        elif [ $status -ne 0 ]; then
+            result="UNEXPECTED FAIL"
+        else
+            result="DID NOT RUN (no verdict)"
+        fi
+    fi
+    case $result in
+        *expected) ;;
+        *) misses=$((misses + 1)) ;;
+    esac
+    echo "checks: $name $kind input -> $result ($((SECONDS - start)) s, $log)"
+}
+
+make_input() {
+    local name=$1
+    shift
+    if ! "$@" >"$logs/$name.log" 2>&1; then
+        misses=$((misses + 1))
+        echo "checks: $name -> could not make the input ($logs/$name.log)"
+    fi
+}
+
+# Small netlists
+make_input netlists python3 tests/checks/netlists.py "$inputs"
+for mode in tie_si swap_chains swap_within tie_se; do
+    make_input "break_$mode" python3 tests/checks/break_chain.py "$inputs/scan_good.v" "$inputs/scan_$mode.v" "$mode"
+done
+
+# Scan shift
+scan_fail='^CHECK FAIL: (chain|scan shift|[0-9]+ flops on no chain)'
+check_case scan_small good '^CHECK PASS: scan shift' \
+    bash flow/checks/scan_shift.sh "$inputs/scan_good.v" "$kit" "$out/scan/good"
+for mode in tie_si swap_chains swap_within tie_se; do
+    check_case "scan_small_$mode" bad "$scan_fail" \
+        bash flow/checks/scan_shift.sh "$inputs/scan_$mode.v" "$kit" "$out/scan/$mode"
+done
+
+# Four-state reset simulation, on the RTL and on two faulty copies of it
+make_input rtl_no_reset python3 tests/checks/mutate_rtl.py rtl "$inputs/rtl_no_reset" csip_out_merge.v \
+    "            pre_last   <= 1'b0;\n            coef_valid <= 1'b0;\n" "            pre_last   <= 1'b0;\n"
+make_input rtl_gate_closed python3 tests/checks/mutate_rtl.py rtl "$inputs/rtl_gate_closed" csip_clock_gate.v \
+    "wire enable = en | rst;" "wire enable = en;"
+check_case xcheck good '^XCHECK PASS$' \
+    env LANES=2 XCHECK_OUT="$root/$out/xcheck/good" bash tests/xcheck/run.sh rtl
+for mutant in no_reset gate_closed; do
+    check_case "xcheck_$mutant" bad '^XCHECK FAIL [0-9]+ errors$' \
+        env LANES=2 XCHECK_OUT="$root/$out/xcheck/$mutant" bash tests/xcheck/run.sh "$inputs/rtl_$mutant"
+done
+
+# Approved cells
+check_case cells good '^PASS$' tclsh flow/cells/check_cells.tcl "$inputs/cells_good.v" "$kit" "$out/cells_good.txt"
+check_case cells_unapproved bad '^FAIL$' tclsh flow/cells/check_cells.tcl "$inputs/cells_bad.v" "$kit" "$out/cells_bad.txt"
+
+# SLVT share and placed size
+check_case slvt good '^CHECK PASS: slvt share' python3 flow/checks/slvt_share.py "$inputs/slvt_good.v" 28
+check_case slvt_over bad '^CHECK FAIL: SLVT share' python3 flow/checks/slvt_share.py "$inputs/slvt_bad.v" 28
+check_case size good '^CHECK PASS: placed size' python3 flow/checks/placed_size.py "$inputs/size_good.v" 50000 10
+for size in small large; do
+    check_case "size_$size" bad '^CHECK FAIL: [0-9]+ placed instances lie outside' \
+        python3 flow/checks/placed_size.py "$inputs/size_$size.v" 50000 10
+done
+
+if [ $layout -eq 1 ]; then
+    # Scan shift of the final netlist, whole and with one chain broken
+    check_case scan_final good '^CHECK PASS: scan shift' \
+        bash flow/checks/scan_shift.sh "$layout_dir/6_final.v" "$kit" "$out/scan/final_good"
+    for mode in tie_si swap_chains swap_within tie_se; do
+        make_input "break_final_$mode" python3 tests/checks/break_chain.py "$layout_dir/6_final.v" \
+            "$inputs/6_final_$mode.v" "$mode"
+        check_case "scan_final_$mode" bad "$scan_fail" \
+            bash flow/checks/scan_shift.sh "$inputs/6_final_$mode.v" "$kit" "$out/scan/final_$mode"
+    done
+
+    # Clocks of the routed database against limits it cannot meet. Each run
+    # loads the whole database, so they run one after another.
+    layout_env="CSIP_KIT=$kit CHECK_DB=$layout_dir/6_final.odb CHECK_SPEF=$layout_dir/6_final.spef CHECK_CORNER=ss"
+    check_case clock_tree_tight bad '^CHECK FAIL: ss: .*(insertion|skew) [0-9.]+ ps over' \
+        env $layout_env CHECK_SDC=constraints/csip_func.sdc "CHECK_CLOCK_LIMITS=clk 100 5 pclk 100 5" \
+        $openroad_run flow/checks/clock_tree.tcl
+    check_case sram_clocks_tight bad '^CHECK FAIL: ss: .*(slew [0-9.]+ ps over|ahead of the registers)' \
+        env $layout_env CHECK_SDC=constraints/csip_func.sdc "CHECK_SRAM_LIMITS=5 40 41" \
+        $openroad_run flow/checks/sram_clocks.tcl
+    { cat constraints/csip_func.sdc; echo "set_max_transition 5 -clock_path [all_clocks]"; } >"$inputs/csip_func_slew5.sdc"
+    check_case clock_slew_tight bad '^CHECK FAIL: [0-9]+ clock pins over' \
+        env $layout_env CHECK_SDC="$inputs/csip_func_slew5.sdc" $openroad_run flow/checks/clock_slew.tcl
+
+    # Floorplan: the placed database, and a copy with one macro moved down
+    floorplan_env="CSIP_KIT=$kit CHECK_NETLIST=$synth_netlist"
+    check_case floorplan good '^check_floorplan: PASS' \
+        env $floorplan_env CHECK_DB="$layout_dir/placed.odb" $openroad_run flow/check_floorplan.tcl
+    make_input move_macro env MOVE_DB_IN="$layout_dir/placed.odb" MOVE_DB_OUT="$inputs/placed_moved.odb" \
+        MOVE_DOWN=0.96 $openroad_run tests/checks/move_macro.tcl
+    check_case floorplan_moved_macro bad '^  FAIL column 0 is 0.960 um below the core top' \
+        env $floorplan_env CHECK_DB="$inputs/placed_moved.odb" $openroad_run flow/check_floorplan.tcl
+fi
+
+if [ $misses -ne 0 ]; then
+    echo "checks: $misses cases did not behave"
+    exit 1
+fi
+echo "checks: every case behaved"
