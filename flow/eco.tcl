@@ -37,6 +37,62 @@ proc back_snapshot {block} {
     return $found
 }
 
+# Standard cells within a distance (um) of the given ones, in their row and
+# the rows next to it (rows of 0.27 um)
+proc back_neighbours {block cells distance} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($distance * $dbu)}]
+    set rows [expr {round(0.27 * $dbu)}]
+    set bin [expr {5 * $dbu}]
+    set wanted {}
+    set areas {}
+    foreach cell $cells {
+        dict set wanted [$cell getName] 1
+        set box [$cell getBBox]
+        set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $rows}]]
+        lassign $area x0 y0 x1 y1
+        for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+            for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+                dict lappend areas "$i,$j" $area
+            }
+        }
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [dict exists $wanted [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set candidates {}
+        for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+            for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+                if {[dict exists $areas "$i,$j"]} {
+                    lappend candidates {*}[dict get $areas "$i,$j"]
+                }
+            }
+        }
+        foreach area $candidates {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc back_touch_nets {name inst} {
+    upvar $name touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+
 set db_in [csip_env CSIP_DB_IN]
 if {![file readable $db_in]} {
     csip_fail "cannot read $db_in"
@@ -139,30 +195,68 @@ if {$setup_wns >= $eco_setup_margin && $ff_hold_wns >= $eco_hold_margin && $ss_h
     csip_connect_supplies
 
     # Wires of every net whose pins changed or moved go, and are routed again.
-    set touched {}
+    # So do the nets of the cells beside a changed one: a first ECO run
+    # stopped with DRT-1231 (no access point) on the untouched scan-enable
+    # pin of a flop next to new hold buffers.
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         if {[dict exists $before $name] && [dict get $before $name] eq $now} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
+        lappend changed $inst
     }
+    set neighbours [back_neighbours $block $changed 1.0]
+    set touched {}
+    foreach inst [concat $changed $neighbours] {
+        back_touch_nets touched $inst
+    }
+    lappend lines "eco: [llength $changed] cells changed, [llength $neighbours] beside them"
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-    detailed_route \
-        -output_drc $reports/eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
+
+    # A pin left without access stops the router; its cell's nets then lose
+    # their wires too and the router runs again, at most three times.
+    for {set attempt 1} {1} {incr attempt} {
+        set route_log $reports/eco_route_$attempt.log
+        set failed [catch {
+            tee -file $route_log {
+                detailed_route \
+                    -output_drc $reports/eco_drc.rpt \
+                    -droute_end_iter 64 \
+                    -verbose 1
+            }
+        } message]
+        if {!$failed} {
+            break
+        }
+        set channel [open $route_log]
+        set route_output [read $channel]
+        close $channel
+        if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} "$message\n$route_output" - pin_name]} {
+            csip_fail "detailed_route in the ECO: $message"
+        }
+        set inst [$block findInst [file dirname $pin_name]]
+        if {$inst eq "NULL"} {
+            csip_fail "detailed_route in the ECO: $message (no cell $pin_name)"
+        }
+        set retouched {}
+        foreach cell [concat [list $inst] [back_neighbours $block [list $inst] 2.0]] {
+            back_touch_nets retouched $cell
+        }
+        dict for {name net} $retouched {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        lappend lines "eco: attempt $attempt stopped at $pin_name without access, [dict size $retouched] nets cleared"
+        puts "ECO detailed route attempt $attempt: $message; [dict size $retouched] nets cleared"
+    }
     if {![design_is_routed]} {
         csip_fail "nets are left unrouted after the ECO"
     }
