@@ -225,12 +225,10 @@ if {$setup_wns >= $eco_setup_margin && $ff_hold_wns >= $eco_hold_margin && $ss_h
     for {set attempt 1} {1} {incr attempt} {
         set route_log $reports/eco_route_$attempt.log
         set failed [catch {
-            tee -file $route_log {
-                detailed_route \
-                    -output_drc $reports/eco_drc.rpt \
-                    -droute_end_iter 64 \
-                    -verbose 1
-            }
+            tee -file $route_log [list detailed_route \
+                -output_drc $reports/eco_drc.rpt \
+                -droute_end_iter 64 \
+                -verbose 1]
         } message]
         if {!$failed} {
             break
