@@ -117,3 +117,33 @@ before placement is an unplaced check with ideal clocks at SS.
      - n/a
      - see p1
      - place-p1
+   * - p3
+     - 1d93f5a
+     - detailed placement of the frozen RTL, ports buffered, columns gapped
+     - +2.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 12,280 (synthesis)
+     - cts-c2
+   * - c2
+     - 1d93f5a
+     - clock tree with ``-balance_levels`` and trunk registers moved, then repair
+     - +9.8
+     - 0
+     - +7.7 (FF)
+     - n/a
+     - n/a
+     - see record
+     - cts-c2
+   * - c3
+     - trial on 1d93f5a
+     - c2 with buffer chains ahead of early clock gates (not kept)
+     - +10.6
+     - 0
+     - +7.4 (FF)
+     - n/a
+     - n/a
+     - see record
+     - cts-c2

@@ -50,9 +50,10 @@ Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the reference model's self-test, the four-state reset check, RTL against the model at ``LANES`` = 2, 4 and 6, the flow through placement with its checks, and the early sign-off run |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the reference model's self-test, the four-state reset check, the project's own checks on bad inputs, RTL against the model at ``LANES`` = 2, 4 and 6, the flow through placement with its checks, and the early sign-off run |
 | `make place` | approved kit views, synthesis and the flow to detailed placement, under `build/csip/` |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run signoff/csip.toml` and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views (tree, routing, ECO), the project's own checks (`make check-own`), then `signoff run signoff/csip.toml --record`, which writes `runs/signoff.csv` |
+| `make test-checks` | each of the project's own checks on a bad input, which it must fail, and on a good one; `make test-checks-layout` adds the clock, SRAM-clock and floorplan checks on a routed database |
 
 Only `SIGNOFF PASS` from `signoff` signs the design off. Items that do not pass yet are listed,
 each with its figure and reason, in `signoff/pending` and `tb/pending`.
@@ -64,7 +65,7 @@ each with its figure and reason, in `signoff/pending` and `tb/pending`.
 | `rtl/` | the Verilog, one module per file |
 | `tb/` | the self-checking top-level bench and its reference; `tb/models/` holds behavioural models of the two kit cells for the project's own simulations |
 | `model/` | the bit-exact reference model in Python |
-| `tests/` | the project's own tests: unit benches, RTL against the model, the four-state reset check |
+| `tests/` | the project's own tests: unit benches, RTL against the model, the four-state reset check, the own checks on bad inputs |
 | `constraints/` | the SDC of each mode (`func`, `shift`) |
 | `flow/` | cell-list setup and compliance scripts, ORFS synthesis settings and the Tcl stages |
 | `signoff/` | the sign-off configuration and the locked limits |
