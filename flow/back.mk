@@ -15,7 +15,7 @@ BACK_ENV = CSIP_KIT=$(CSIP_KIT_DIR) CSIP_THREADS=$(FLOW_THREADS) CSIP_SDC=$(CSIP
 GRT_SETUP_FLOOR ?= -50
 
 .PHONY: cts route final eco handoff check-own check-slvt check-size check-clocks check-sram-clocks \
-    check-clock-slew check-scan
+    check-clock-slew check-scan check-cells-final
 
 cts: place
 	$(call openroad_stage,cts,cts.tcl,$(BACK_PLACED),$(CSIP_BUILD)/4_cts.odb,$(CSIP_SDC),$(BACK_ENV))
@@ -72,7 +72,11 @@ CLOCK_LIMITS ?= clk 400 58 pclk 400 100
 SRAM_CLOCK_LIMITS ?= 60 10 50
 OWN = $(REPORTS)/own
 
-check-own: check-slvt check-size check-clocks check-sram-clocks check-clock-slew check-scan
+check-own: check-slvt check-size check-clocks check-sram-clocks check-clock-slew check-scan check-cells-final
+
+# Approved cells in the final database, hold and repair buffers included
+check-cells-final:
+	$(MAKE) --no-print-directory check-cells CHECK_DB=$(BACK_CHECK_DB)
 
 check-slvt:
 	@mkdir -p $(OWN)
