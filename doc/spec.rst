@@ -493,8 +493,7 @@ columns.
 
 Signals route on M1 to M7. The grid has VDD and VSS rails on M1 and M2, straps on M5, M6 and M7,
 and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The static drop must stay
-within 3% per rail with each SRAM counted at 3 mW, 72 mW for the 24 macros. The sign-off run full1 read 1.34% (9.4 mV) on the worst rail with these
-strap pitches.
+within 3% per rail with each SRAM counted at 3 mW, 72 mW for the 24 macros. The sign-off run s1 read 1.14% (8.0 mV) on VDD with these strap pitches.
 
 The ``clk`` tree is built at SS to the clock slew limit of 60 ps. Each SRAM clock pin is 25 fF,
 so the macros get a branch of their own with a strong leaf buffer a few um from each pin, arriving

@@ -147,3 +147,33 @@ before placement is an unplaced check with ideal clocks at SS.
      - n/a
      - see record
      - cts-c2
+   * - s1 route
+     - 3d443a5
+     - clean checkout: placement p3, tree c2, detailed route, extracted
+     - +19.9
+     - 0
+     - −4.8 (FF)
+     - 0
+     - 0 (router)
+     - see record
+     - signoff-s1
+   * - s1
+     - 3d443a5, ECO 366c405
+     - clean checkout: ECO (1,285 hold buffers), final views, own checks, sign-off
+     - +20.5
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (router), 0 judged DRC
+     - 13,904
+     - signoff-s1
+   * - s2
+     - 1c600cf
+     - sign-off again on s1's database with the pending list updated (``SIGNOFF OPEN``, rtl open)
+     - +20.5
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (router), 0 judged DRC
+     - 13,904
+     - signoff-s1
