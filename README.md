@@ -70,7 +70,7 @@ Verilog and Python 3.
 | `make test-checks` | each of the project's own checks on a bad input, which it must fail, and on a good one; `make test-checks-layout` adds the clock, SRAM-clock and floorplan checks on a routed database |
 
 Only `SIGNOFF PASS` from `signoff` signs the design off. Items that do not pass yet are listed,
-each with its figure and reason, in `signoff/pending` and `tb/pending`.
+each with its figure and reason, in `signoff/pending`.
 
 ## Layout of the repository
 
