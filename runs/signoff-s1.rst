@@ -158,6 +158,13 @@ The SRAM branch lengths were set on placement parasitics in the tree stage, and 
 the pins' arrivals by up to 35 ps against the register mean. Sign-off's own hold check at the
 SRAM inputs passed at every corner, with the hold buffers that this took.
 
+Writing the negative tests of these checks (``make test-checks``) showed three weaknesses that
+are not fixed. The clock-path slew check reads a limit only when ``set_max_transition`` names
+it as its first argument. The clock input itself reaches the first tree buffer with 174 ps of
+slew, from the SDC's BUFx2 driving cell, which a 60 ps clock-path limit in the SDC would fail.
+The SLVT share counts fill, tap and decap cells in its total while the placed-size check leaves
+them out; no written netlist holds them today, so the figures above are not affected.
+
 Sign-off of s2
 --------------
 
