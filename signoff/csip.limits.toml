@@ -72,3 +72,9 @@ load_ff = 4.0
 figure = "slot_lane_cycles"
 value = "bench_slot_cycles * bench_lanes"
 max = 24576
+
+# Outline at RTL freeze: 1.4 : 1 at 56% starting utilization of the frozen netlist
+# with its 24 macros (die 274.97 um x 196.56 um); the die may not grow
+[[goal]]
+figure = "die_area_um2"
+max = 54050
