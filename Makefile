@@ -31,12 +31,13 @@ test-xcheck:
 # Own checks on bad inputs; the layout cases need a routed and a placed database
 .PHONY: test-checks test-checks-layout
 CHECKS_LAYOUT ?= $(CSIP_BUILD)
+CHECKS_OUT ?= $(dir $(CSIP_BUILD))checks
 test-checks: kit
-	CSIP_KIT_DIR=$(CSIP_KIT_DIR) bash tests/checks/run.sh
+	CSIP_KIT_DIR=$(CSIP_KIT_DIR) CHECKS_OUT=$(CHECKS_OUT) bash tests/checks/run.sh
 
 test-checks-layout: kit
-	CSIP_KIT_DIR=$(CSIP_KIT_DIR) CHECKS_LAYOUT=$(CHECKS_LAYOUT) CHECKS_SYNTH=$(CSIP_NETLIST) \
-	    bash tests/checks/run.sh --layout
+	CSIP_KIT_DIR=$(CSIP_KIT_DIR) CHECKS_OUT=$(CHECKS_OUT) CHECKS_LAYOUT=$(CHECKS_LAYOUT) \
+	    CHECKS_SYNTH=$(CHECKS_LAYOUT)/synth.v bash tests/checks/run.sh --layout
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
@@ -49,10 +50,19 @@ signoff-early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early build/csip/stitched.odb
 
 # Every level from a clean checkout to GDS and the hand-off views, then the
-# sign-off run and the project's own checks
-# The run writes its figures to runs/signoff.csv (--record); the own checks
-# run first and the sign-off runs whatever they find.
-SIGNOFF_RECORD ?= --record
+# project's own checks and the sign-off run
 signoff: handoff
-	$(MAKE) --no-print-directory -k check-own || echo "check-own: at least one own check failed (see build/csip/reports/own)"
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
+	$(MAKE) --no-print-directory signoff-run
+
+# The sign-off runs whatever the own checks find, and the target fails when
+# either failed. The run writes its figures to runs/signoff.csv (--record).
+.PHONY: signoff-run
+SIGNOFF_RECORD ?= --record
+SIGNOFF_OWN_CHECKS ?= check-own
+SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
+signoff-run:
+	@own=0; run=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || own=$$?; \
+	$(SIGNOFF_RUN) || run=$$?; \
+	echo "signoff: own checks exit $$own (reports in $(OWN)), sign-off run exit $$run"; \
+	[ $$own -eq 0 ] && [ $$run -eq 0 ]

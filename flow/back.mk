@@ -80,13 +80,16 @@ check-cells-final:
 
 check-slvt:
 	@mkdir -p $(OWN)
-	python3 flow/checks/slvt_share.py $(BACK_CHECK_NETLIST) 28 | tee $(OWN)/slvt_share.txt
+	python3 flow/checks/slvt_share.py $(BACK_CHECK_NETLIST) $(CSIP_KIT_DIR) 28 | tee $(OWN)/slvt_share.txt
 
-# The requirement asks for about 50,000 placed instances; we hold it to
-# within 10%.
+# Planned placed instances and the tolerance held on them, as derived in
+# the specification's section Planned size
+PLANNED_CELLS ?= 108000
+PLANNED_CELLS_TOLERANCE_PERCENT ?= 10
 check-size:
 	@mkdir -p $(OWN)
-	python3 flow/checks/placed_size.py $(BACK_CHECK_NETLIST) 50000 10 | tee $(OWN)/placed_size.txt
+	python3 flow/checks/placed_size.py $(BACK_CHECK_NETLIST) $(CSIP_KIT_DIR) $(PLANNED_CELLS) \
+	    $(PLANNED_CELLS_TOLERANCE_PERCENT) | tee $(OWN)/placed_size.txt
 
 check-clocks:
 	@mkdir -p $(OWN)

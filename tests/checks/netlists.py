@@ -64,7 +64,7 @@ write("cells_bad.v", cell_ports, body)
 
 # Vt mix and size: chains of inverters by flavor, plus cells that are
 # not placed instances (fill, taps, decap, macros)
-def inverters(name, counts, physical=0, macros=0):
+def inverters(name, counts, physical=0, macros=0, physical_flavor="R"):
     body = []
     index = 0
     for flavor, count in counts:
@@ -72,8 +72,8 @@ def inverters(name, counts, physical=0, macros=0):
             body.append(f" INVx1_ASAP7_75t_{flavor} cell{index} (.A(n{index}),\n    .Y(n{index + 1}));\n")
             index += 1
     for number in range(physical):
-        kind = ("FILLER", "TAPCELL", "DECAPx1")[number % 3]
-        body.append(f" {kind}_ASAP7_75t_R physical{number} ();\n")
+        kind = ("FILLER", "TAPCELL", "DECAPx1", "FILLERxp5", "TAPCELL_WITH_FILLER", "DECAPx10")[number % 6]
+        body.append(f" {kind}_ASAP7_75t_{physical_flavor} physical{number} ();\n")
     for number in range(macros):
         body.append(f" fakeram_256x64 macro{number} ();\n")
     wires = "".join(f" wire n{number};\n" for number in range(1, index))
@@ -82,6 +82,11 @@ def inverters(name, counts, physical=0, macros=0):
 
 inverters("slvt_good.v", [("SL", 28), ("L", 60), ("R", 12)])
 inverters("slvt_bad.v", [("SL", 29), ("L", 59), ("R", 12)])
+# Physical-only cells must count on neither side of the share: SL fill
+# would push the good mix over, R fill would pull the bad one under.
+inverters("slvt_fill_good.v", [("SL", 28), ("L", 60), ("R", 12)], physical=30, physical_flavor="SL")
+inverters("slvt_fill_bad.v", [("SL", 29), ("L", 59), ("R", 12)], physical=30, physical_flavor="R")
 inverters("size_good.v", [("L", 50000)], physical=3000, macros=24)
+# Counted with its physical-only cells, the small one would lie within 10%.
 inverters("size_small.v", [("L", 40000)], physical=12000, macros=24)
 inverters("size_large.v", [("L", 56000)], macros=24)

@@ -14,7 +14,11 @@ for argument in "$@"; do
     esac
 done
 
-out=build/checks
+out=${CHECKS_OUT:-build/checks}
+case $out in
+    /*) ;;
+    *) out=$root/$out ;;
+esac
 inputs=$out/inputs
 logs=$out/logs
 kit=${CSIP_KIT_DIR:-build/kit}
@@ -89,24 +93,43 @@ make_input rtl_no_reset python3 tests/checks/mutate_rtl.py rtl "$inputs/rtl_no_r
 make_input rtl_gate_closed python3 tests/checks/mutate_rtl.py rtl "$inputs/rtl_gate_closed" csip_clock_gate.v \
     "wire enable = en | rst;" "wire enable = en;"
 check_case xcheck good '^XCHECK PASS$' \
-    env LANES=2 XCHECK_OUT="$root/$out/xcheck/good" bash tests/xcheck/run.sh rtl
+    env LANES=2 XCHECK_OUT="$out/xcheck/good" bash tests/xcheck/run.sh rtl
 for mutant in no_reset gate_closed; do
     check_case "xcheck_$mutant" bad '^XCHECK FAIL [0-9]+ errors$' \
-        env LANES=2 XCHECK_OUT="$root/$out/xcheck/$mutant" bash tests/xcheck/run.sh "$inputs/rtl_$mutant"
+        env LANES=2 XCHECK_OUT="$out/xcheck/$mutant" bash tests/xcheck/run.sh "$inputs/rtl_$mutant"
 done
 
 # Approved cells
 check_case cells good '^PASS$' tclsh flow/cells/check_cells.tcl "$inputs/cells_good.v" "$kit" "$out/cells_good.txt"
 check_case cells_unapproved bad '^FAIL$' tclsh flow/cells/check_cells.tcl "$inputs/cells_bad.v" "$kit" "$out/cells_bad.txt"
 
-# SLVT share and placed size
-check_case slvt good '^CHECK PASS: slvt share' python3 flow/checks/slvt_share.py "$inputs/slvt_good.v" 28
-check_case slvt_over bad '^CHECK FAIL: SLVT share' python3 flow/checks/slvt_share.py "$inputs/slvt_bad.v" 28
-check_case size good '^CHECK PASS: placed size' python3 flow/checks/placed_size.py "$inputs/size_good.v" 50000 10
+# SLVT share and placed size, both counting without the kit's physical-only cells
+check_case slvt good '^CHECK PASS: slvt share' python3 flow/checks/slvt_share.py "$inputs/slvt_good.v" "$kit" 28
+check_case slvt_fill good '^CHECK PASS: slvt share' python3 flow/checks/slvt_share.py "$inputs/slvt_fill_good.v" "$kit" 28
+for case in bad fill_bad; do
+    check_case "slvt_$case" bad '^CHECK FAIL: SLVT share' python3 flow/checks/slvt_share.py "$inputs/slvt_$case.v" "$kit" 28
+done
+check_case size good '^CHECK PASS: placed size' python3 flow/checks/placed_size.py "$inputs/size_good.v" "$kit" 50000 10
 for size in small large; do
     check_case "size_$size" bad '^CHECK FAIL: [0-9]+ placed instances lie outside' \
-        python3 flow/checks/placed_size.py "$inputs/size_$size.v" 50000 10
+        python3 flow/checks/placed_size.py "$inputs/size_$size.v" "$kit" 50000 10
 done
+mkdir -p "$inputs/kit_without_list"
+check_case size_no_physical_list bad '^CHECK FAIL: cannot read .*physical_cells.txt' \
+    python3 flow/checks/placed_size.py "$inputs/size_good.v" "$inputs/kit_without_list" 50000 10
+
+# make signoff's status, with two cheap own checks on small netlists and a
+# stand-in for the sign-off run
+signoff_make="make --no-print-directory signoff-run CSIP_BUILD=$out/signoff_status CSIP_KIT_DIR=$kit"
+check_case signoff_status good '^signoff: own checks exit 0 .*, sign-off run exit 0$' \
+    $signoff_make "SIGNOFF_OWN_CHECKS=check-slvt check-size" BACK_CHECK_NETLIST="$inputs/size_good.v" \
+    PLANNED_CELLS=50000 SIGNOFF_RUN=true
+check_case signoff_status_own_fails bad '^signoff: own checks exit [1-9][0-9]* .*, sign-off run exit 0$' \
+    $signoff_make "SIGNOFF_OWN_CHECKS=check-slvt check-size" BACK_CHECK_NETLIST="$inputs/size_small.v" \
+    PLANNED_CELLS=50000 SIGNOFF_RUN=true
+check_case signoff_status_run_fails bad '^signoff: own checks exit 0 .*, sign-off run exit [1-9]' \
+    $signoff_make "SIGNOFF_OWN_CHECKS=check-slvt check-size" BACK_CHECK_NETLIST="$inputs/size_good.v" \
+    PLANNED_CELLS=50000 SIGNOFF_RUN=false
 
 if [ $layout -eq 1 ]; then
     # Scan shift of the final netlist, whole and with one chain broken
