@@ -328,35 +328,13 @@ database against them.
 Size and the lane count
 -----------------------
 
-The requirement is about 50,000 placed instances. The first synthesis counted cells by unit at
-``LANES`` = 4 (run s1), and a second at ``LANES`` = 2 (run s2). The run record of the first
-synthesis and the lane count gives the details.
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - cells, ``LANES`` = 4 (s1)
-     - cells, ``LANES`` = 2 (s2)
-   * - one lane
-     - 19,502 to 19,558
-     - 19,929 to 20,036
-   * - delay DFT
-     - 27,026
-     - 27,135
-   * - beam DFT
-     - 22,472
-     - 21,585
-   * - history, output merge, transpose, ingest, sequencer, APB, crossings
-     - 12,747
-     - 8,091
-   * - total
-     - 140,353
-     - 96,801
-
-We estimate placed instances as synthesized cells plus 5% for repair, about 1% for the clock
-tree, and two hold buffers on each SRAM input that faces the clock early (24 macros with 74 input
-pins each, about 3,600 buffers).
+The requirement asks for about 50,000 placed instances and calls the figure an estimate. The plan
+had estimated the units before any RTL was written: 11,000 cells a lane, 6,000 for the beam DFT,
+9,000 for the delay DFT and 8,000 for the rest, which is 67,000 at ``LANES`` = 4 and 45,000 at 2.
+The first synthesis counted cells by unit at ``LANES`` = 4 (synthesis run s1) and a second at
+``LANES`` = 2 (synthesis run s2). The run record of the first synthesis and the lane count gives
+both counts by unit. We estimated placed instances from them as synthesized cells plus 5% for
+repair, about 1% for the clock tree and about 3,600 hold buffers at the SRAM inputs.
 
 .. list-table::
    :header-rows: 1
@@ -366,11 +344,11 @@ pins each, about 3,600 buffers).
      - placed estimate
      - throughput bound (cycles a slot)
    * - 2
-     - 96,801 (s2)
+     - 96,801 (synthesis run s2)
      - about 106,000
      - 12,288
    * - 4
-     - 140,353 (s1)
+     - 140,353 (synthesis run s1)
      - about 152,000
      - 6,144
    * - 6
@@ -378,11 +356,105 @@ pins each, about 3,600 buffers).
      - about 195,000
      - 4,096
 
-Two lanes come nearest the planned 50,000, so ``LANES`` is 2, and the floorplan is drawn for it.
-The block is still about twice the planned size, because the two DFTs alone are about 49,000
-cells. Their full-precision butterflies and twiddle products are larger than the plan assumed.
-At two lanes the period of about 7,300 cycles keeps well inside the bound of 12,288. The mapping
-that closes the unplaced timing (run s4, ORFS's area script) gives 102,363 cells.
+Two lanes come nearest the requirement, so ``LANES`` is 2, and the floorplan is drawn for it. At
+two lanes the period of about 7,300 cycles keeps well inside the bound of 12,288.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan is now 109,000 placed cells at ``LANES`` = 2, and the project's placed-size check holds
+the final netlist to within 10% of it (98,100 to 119,900). The figure comes from the frozen RTL
+(see RTL freeze) built from a clean checkout in the sign-off run s1 of the runs table. A placed
+cell is counted as the sign-off's placed_cells figure counts it: every standard-cell instance of
+the final netlist, with the buffers of repair, the clock tree and hold fixing, but without the 24
+macros and without fill, decap, tap and end-cap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimated (plan)
+     - synthesized (sign-off s1)
+     - placed (sign-off s1)
+   * - lane 0
+     - 11,000
+     - 23,135
+     - about 24,300
+   * - lane 1
+     - 11,000
+     - 23,135
+     - about 24,100
+   * - beam DFT
+     - 6,000
+     - 21,525
+     - about 21,400
+   * - delay DFT
+     - 9,000
+     - 27,139
+     - about 28,200
+   * - history, transpose, output merge, ingest, sequencer, register file, crossings
+     - 8,000
+     - 6,925
+     - about 10,200
+   * - clock tree
+     -
+     -
+     - 942
+   * - total
+     - 45,000
+     - 101,789
+     - 108,983
+
+The synthesized column comes from the per-unit statistics of the synthesis, which are taken
+before the last clean-up of the flat netlist removes 70 cells. The final netlist is flat, so the
+placed column counts each unit's synthesized cells that survive placement and gives every buffer
+added later to the unit whose cells it connects, and every hold buffer to the register or SRAM
+that it delays. Those figures are rounded to 100.
+
+The DFTs and the lanes came out two to three times the estimate, while the rest came in near it.
+The estimate counted the arithmetic but not its width and storage. Every butterfly and twiddle
+product keeps full precision, so widths grow to 21 and 22 bits (the datapath description). The
+delay DFT holds 3,353 flops and the beam DFT 1,965, mostly the stored words of their
+delay-feedback stages, and the beam DFT keeps each stage's words in a circular buffer with its
+own pointers, because its source may stall. A lane holds 1,862 flops, four 16 × 16 products,
+two squares and the update shifter. Adders make up most of the logic, with 14,914 XOR and XNOR
+cells and 4,261 majority cells in the whole netlist. The area script of ABC, which the flow uses
+because it also restructures for delay, added about 3,500 cells on its own (synthesis runs s3
+and s4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from synthesis to the final netlist (run s1)
+     - cells
+   * - synthesized netlist
+     - 101,789
+   * - buffers of synthesis, removed before placement
+     - −4,256
+   * - port buffers
+     - +313
+   * - slew, capacitance, fanout and wire-length repair
+     - +4,436
+   * - setup repair (rebuffering and cloning)
+     - +46
+   * - clock tree (``clk`` and ``pclk``, with the 24 SRAM branches)
+     - +942
+   * - hold buffers (3,835 on scan paths, 1,776 on functional paths, 103 at SRAM inputs)
+     - +5,714
+   * - final netlist
+     - 108,983
+
+Stage by stage, run s1 had 101,959 cells after detailed placement, 107,490 after the clock tree
+and its repair, 107,589 after routing and 108,983 after the ECO. So repair costs about 0.5% net,
+the clock tree about 1% and hold fixing about 6%.
+
+Hold buffers are the largest addition and the least settled one. The plan expected them at the
+SRAM inputs, and the SRAM branches of the tree cut those to 103. Instead they went to the scan
+paths, where a flop drives the next one in its chain through almost no logic, so the spread of
+the ``clk`` tree (73.8 ps at SS and 58.8 ps at FF in run s1) takes the whole hold margin. A better balanced
+tree would remove some of them, and even without all 3,835 the count (about 105,100) would stay
+inside the 10% band. The band also covers the tens of cells that small RTL changes move,
+and it excludes every other lane count, since four lanes would place about 150,000 cells.
 
 Timing budget
 -------------
@@ -442,16 +514,37 @@ insertion delay is not taken from them.
 The inside figures still include the port flop's own setup or clock to output. The SRAMs have a
 typical view only, so their delays carry a 10% derate both ways. That puts clock to read data at
 240 ps (218 ps in the view), which leaves 1,162.6 − 35 − 240 − 58 = 830 ps for the logic after a
-macro and the setup of its flop, plus the 30 ps by which the macro clock arrives early. Figures that rest on the SRAM view are estimates. Crossings between the
-clocks and the paths from the reset inputs are bounded by ``set_max_delay`` of one ``clk`` period
-with no hold check, because every one of them ends in a synchronizer or a held handshake word.
+macro and the setup of its flop, plus the 30 ps by which the macro clock arrives early. Figures
+that rest on the SRAM view are estimates. Crossings between the clocks and the paths from the
+reset inputs are bounded by ``set_max_delay`` of one ``clk`` period with no hold check, because
+every one of them ends in a synchronizer or a held handshake word.
 
 Floorplan, power and clock tree
 -------------------------------
 
-The floorplan description gives the floorplan and power grid in full. The main sizes follow from
-the synthesized area of the frozen netlist (see RTL freeze below) at ``LANES`` = 2, as the floorplan
-stage computes them.
+The block is a rectangle 1.4 wide to 1 tall, sized at RTL freeze for 56% starting utilization.
+Its 24 macros stand in eight columns of three along the north edge, and the logic fills the
+channels between the columns and a band along the south edge. This section derives the outline,
+and the other documents refer to it. The floorplan description places the macros, pins and grid
+in full.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that gave the lane's stage registers plain names (1d93f5a), and
+the outline below comes from its synthesis. A later RTL change needs a reason from a report, a
+review or a failing test, and the run record that gives the reason names it.
+
+Outline
+~~~~~~~
+
+The core holds the standard cells A\ :sub:`c` and the macros A\ :sub:`m` of the frozen netlist at
+a utilization of 0.56. The die keeps a margin m = 2.16 um around the core (eight rows, forty
+sites), and its width is 1.4 times its height h, so
+
+   (1.4 h − 2m) (h − 2m) = (A\ :sub:`c` + A\ :sub:`m`) / 0.56
+
+The core height is then rounded to whole rows and the width to whole sites.
 
 .. list-table::
    :header-rows: 1
@@ -459,41 +552,70 @@ stage computes them.
    * - quantity
      - derivation
      - value
-   * - core area
-     - (12,280 um² of cells + 24 × 16.72 um × 42 um of macros) / 0.56
-     - 52,029 um²
+   * - standard cells A\ :sub:`c`
+     - LEF area of the 101,789 cells of the frozen netlist
+     - 12,280.4 um²
+   * - macros A\ :sub:`m`
+     - 24 × 16.72 um × 42 um
+     - 16,853.8 um²
+   * - core area needed
+     - 29,134.2 um² / 0.56
+     - 52,025.3 um²
+   * - die height before rounding
+     - the equation above with m = 2.16 um
+     - 196.48 um
+   * - core height
+     - (196.48 − 4.32) / 0.27 = 711.7, rounded to 712 rows
+     - 192.24 um
+   * - core width
+     - 52,025.3 / 192.24 = 270.63, rounded to 5,012 sites of 0.054 um
+     - 270.648 um
    * - die
-     - 1.4 : 1, with a margin of 2.16 um around the core
-     - 274.97 um × 196.56 um (54,048 um²)
-   * - core
-     - rounded to rows of 0.27 um and sites of 0.054 um
-     - 270.65 um × 192.24 um
+     - core plus 2 × 2.16 um each way
+     - 274.968 um × 196.56 um (54,047.7 um², 1.399 : 1)
+   * - starting utilization
+     - 29,134.2 / (270.648 × 192.24)
+     - 56.0%
    * - macro columns
-     - eight columns of three macros, 8 × 16.72 um wide and 3 × 42 um + 2 × 1.92 um tall
+     - 8 × 16.72 um wide, 3 × 42 um + 2 × 1.92 um tall
      - 133.76 um × 129.84 um
    * - channel between columns
-     - (270.65 − 133.76) / 7
+     - (270.648 − 133.76) / 7, on the site grid
      - 19.56 um
    * - south band
-     - core below the lowest macro
-     - 62.4 um
+     - from the core bottom (2.16 um) to the lowest macros (64.56 um)
+     - 62.40 um
 
-The 1.92 um between the macros of a column keeps the M4 pins of two macros apart. With the
-macros abutting, the router left 16 spacing markers at those edges (run r1).
+The flow's outline settings fix these figures: ``csip(utilization)`` 0.56, ``csip(aspect)`` 1.4,
+``csip(core_margin)`` 2.16, ``csip(row_height)`` 0.27 and ``csip(site_width)`` 0.054 in
+``flow/settings.tcl``. The floorplan stage (``flow/floorplan.tcl``) solves the equation above for
+the netlist that it is given, so a later netlist would move the outline by a row or a few sites.
+The sign-off goal on the die area holds it to at most 54,050 um², the frozen outline.
 
-The macros stand flush with the north edge of the core in eight columns of three, in R0 or MY
-only, because their signal pins lie on M4 along one 42 um side. The columns alternate MY and R0
-from the west, so that pairs of columns face each other across a pin channel of nearly twice the
-10 um that it needs. They follow the data flow from west to east: T0 to T3, H0 to H11, then the
-weight banks. The south band holds the logic that is not a lane, with the ingest and beam DFT at
-its west end beside the snapshot pins, the delay DFT under the transpose and history columns, the
-sequencer, register file and synchronizers in the middle, and the output merge at its east end
-beside the coefficient pins. The lanes sit in the channels beside their weight and history
-columns.
+Scan flops are larger than the flops of the synthesized netlist, and taps, end caps and the
+buffers of repair and hold fixing come later, so the placed utilization is higher than the
+starting one (59.6% in run s1, counting cells, taps and macros). The outline is never grown for
+them.
+
+Macros, power and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand flush with the north edge of the core, in R0 or MY only, because their signal
+pins lie on M4 along one 42 um side. The columns alternate MY and R0 from the west, so that pairs
+of columns face each other across a pin channel of nearly twice the 10 um that it needs. They
+follow the data flow from west to east: T0 to T3, H0 to H11, then the weight banks. The 1.92 um
+between the macros of a column keeps the M4 pins of two macros apart. With the macros abutting,
+the router left 16 spacing markers at those edges (run r1).
+
+The south band holds the logic that is not a lane, with the ingest and beam DFT at its west end
+beside the snapshot pins, the delay DFT under the transpose and history columns, the sequencer,
+register file and synchronizers in the middle, and the output merge at its east end beside the
+coefficient pins. The lanes sit in the channels beside their weight and history columns.
 
 Signals route on M1 to M7. The grid has VDD and VSS rails on M1 and M2, straps on M5, M6 and M7,
 and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The static drop must stay
-within 3% per rail with each SRAM counted at 3 mW, 72 mW for the 24 macros. The sign-off run s1 read 1.14% (8.0 mV) on VDD with these strap pitches.
+within 3% per rail with each SRAM counted at 3 mW, 72 mW for the 24 macros. Sign-off read 1.14%
+(8.0 mV) on VDD and 1.06% on VSS in run s1 with the strap pitches of the floorplan description.
 
 The ``clk`` tree is built at SS to the clock slew limit of 60 ps. Each SRAM clock pin is 25 fF,
 so the macros get a branch of their own with a strong leaf buffer a few um from each pin, arriving
@@ -501,14 +623,8 @@ about 30 ps before the register leaves. That clears the SRAMs' 50 ps input hold 
 hold buffers and gives their read paths 30 ps more. The flow's own checks hold each SRAM clock
 pin to 60 ps of slew and to 10 to 50 ps ahead of the register mean, and the ``clk`` skew at the
 registers to 58 ps (5% of the period). Port registers stay near the tree's mean arrival, as the
-port skew check requires. The run records give the tree's measured arrivals and spread.
-
-RTL freeze
-~~~~~~~~~~
-
-The RTL is frozen from the commit that gave the lane's stage registers plain names, and the
-figures above are those of its synthesis. A later RTL change needs a reason from a report, a
-review or a failing test, and the run record that gives the reason names it.
+port skew check requires. The run records give the tree's measured arrivals and spread. In run s1
+the ``clk`` skew (73.8 ps at SS) and eight SRAM clock pins at SS missed these limits.
 
 Unit interfaces
 ---------------
