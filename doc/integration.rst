@@ -1,60 +1,109 @@
 csip integration notes
 ======================
 
-The csip block is one flat hard macro on ASAP7 with 24 fakeram_256x64 macros inside, 273.46 um
-wide and 195.48 um tall at the present synthesis (the floorplan description derives the size). It connects to the channel estimator on its west edge, to the report
-encoder on its east edge, and to the control fabric, the clocks, the resets and the test
-controller on its south edge. Its behaviour at the ports is given in the interface specification,
-and its design in the specification.
+The csip block is one flat hard macro on ASAP7, 274.968 um wide and 196.56 um tall, with 24
+fakeram_256x64 macros inside. It takes snapshots from the channel estimator on its west edge,
+gives predicted coefficients to the report encoder on its east edge, and has its register file,
+clocks, resets and scan ports on its south edge. The specification derives the outline (section
+Floorplan, power and clock tree), and the interface specification gives the behaviour at every
+port. Every figure on this page comes from run s1 of the runs table, the ``make signoff`` of the
+frozen RTL from a clean checkout, unless it names another run.
 
-Views
------
+Outline and pins
+----------------
 
-``make handoff`` builds every view from the final database into the hand-off folder of the build
-(``build/csip/handoff``).
+Signal pins sit on the die edge, each a 0.084 um by 0.024 um shape. The pin placer orders the pins of a
+group by the placed cells, so the order and the exact positions along an edge come from the LEF
+of each build. The spans below are those of run s1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
 
-   * - view
-     - file
-     - content
-   * - layout
-     - ``6_final.gds``
-     - The routed block, streamed with the kit's cell layouts. The kit has no layout for
-       fakeram_256x64, so its cells are left empty in the stream.
-   * - abstract
-     - ``csip.lef``
-     - Outline, pins and supply pins. Every layer the block uses is blocked over the whole block,
-       so the chip routes nothing across it.
-   * - timing models
-     - ``csip_ss.lib``, ``csip_tt.lib``, ``csip_ff.lib``
-     - One Liberty model per corner, from the extracted final layout with propagated clocks.
-       Sign-off checks setup at SS and hold at SS and FF, so the TT model is for reference
-       only.
-   * - netlist
-     - ``6_final.v``
-     - The final netlist without fill, decap and tap cells.
-   * - parasitics
-     - ``6_final.spef``
-     - One extraction, used for every corner, because the kit has one RC model.
-   * - constraints
-     - ``csip_func.sdc``, ``csip_shift.sdc``, ``csip_views.sdc``
-     - The functional and scan shift modes, and the functional mode without its driving cell,
-       which made the timing models.
-   * - database
-     - ``6_final.odb``
-     - The routed OpenROAD database.
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span along the edge (um from the south or west corner)
+   * - west
+     - ``snap_data[63:0]`` in
+     - 64
+     - M4
+     - 18.59 to 36.73
+   * - west
+     - ``snap_valid``, ``snap_last`` in, ``snap_ready`` out
+     - 3
+     - M4
+     - 60.92 to 61.50
+   * - east
+     - ``coef_data[63:0]`` out
+     - 64
+     - M4
+     - 8.51 to 61.50
+   * - east
+     - ``coef_valid``, ``coef_last`` out, ``coef_ready`` in
+     - 3
+     - M4
+     - 44.80 to 45.37
+   * - south
+     - ``clk``, ``scan_en``, ``scan_in[15:0]``
+     - 18
+     - M5
+     - 101.24 to 106.14
+   * - south
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+       ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``
+     - 54
+     - M5
+     - 91.74 to 136.09
+   * - south
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - 34
+     - M5
+     - 134.94 to 183.04
+   * - south
+     - ``pclk``, ``presetn``, ``rst_n``
+     - 3
+     - M5
+     - 137.53 to 179.87
+   * - south
+     - ``scan_out[15:0]``
+     - 16
+     - M5
+     - 166.33 to 170.65
 
-The two mode constraints take their port budgets from the mean clock arrival at the registers
-through the SDC procedures of the installed sign-off command, so they run only where that is
-installed. The timing models give the block's own setup, hold and clock to output at each port
-and need neither.
+The west and east pins lie beside the logic band under the macros, and the south pins in the
+middle third of the edge. The abstract blocks every layer from M1 to M9 over the block, so the
+chip routes nothing across it. Signals inside use M2 to M7, and M8 and M9 carry only supply.
 
-The cell-list setup script (``flow/cells/approved_cells.tcl``) and the compliance reports of
-every netlist from synthesis to the routed database (``build/csip/reports/cells_*.txt``) go with
-the views.
+Supply
+------
+
+The supply pins are the block's vertical M9 straps, 1.6 um wide and running from y = 2.151 um to
+194.409 um. There are 13 of each net, one pair every 21.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centre lines (x, um)
+   * - VDD
+     - 13
+     - 10.76 + 21.6·k, k = 0 to 12 (10.76 to 269.96)
+   * - VSS
+     - 13
+     - 7.56 + 21.6·k, k = 0 to 12 (7.56 to 266.76)
+
+The chip grid must connect to every strap. The LEF abstract of run s1 carries only the eastmost
+strap of each net (VDD at x = 269.16 to 270.76 um, VSS at 265.96 to 267.56 um), because the
+abstract writer keeps one shape a supply pin. The DEF and the database carry all 26.
+
+The specification limits the static drop to 3% per rail, with each SRAM counted at 3 mW. In a
+hierarchy the drops of the levels add, so the 3% is shared between the chip grid and the block.
+Sign-off's IR check of run s1 fed every M9 strap at 0.7 V and read a worst drop of 8.0 mV (1.14%)
+on VDD and 1.06% on VSS, at the 150.4 mW of the bench's workload. That leaves the chip 13.0 mV
+(1.86%) on VDD and 1.94% on VSS from its supply to the straps. The block's figure rests on the
+typical-only SRAM model (see Timing views) and on the workload's activity.
 
 Clocks and resets
 -----------------
@@ -65,23 +114,33 @@ Clocks and resets
    * - port
      - functional mode
      - scan shift
+     - insertion to the registers (mean at SS, TT, FF, run s1)
    * - ``clk``
-     - 860.16 MHz, seven times the modem's 122.88 MHz sample rate
+     - 860.16 MHz (1,162.57 ps)
      - 100 MHz
+     - 389.2, 287.0 and 231.6 ps
    * - ``pclk``
-     - 100 MHz from the control fabric, asynchronous to ``clk``
+     - 100 MHz, asynchronous to ``clk``
      - 100 MHz
+     - 131.9, 96.4 and 76.9 ps
    * - ``rst_n``
      - main-domain reset, active low, asynchronous
+     -
      -
    * - ``presetn``
      - APB-domain reset, active low, asynchronous
      -
+     -
 
-The block generates no clock and needs no phase relation between ``clk`` and ``pclk``. Each
-reset is synchronized inside the block on its own clock, so the chip may assert and release it at
-any time. Inside the block the path from each reset pin to its synchronizer is held to one
-``clk`` period.
+The block generates no clock and needs no phase relation between ``clk`` and ``pclk``. The port
+budgets count from the mean insertion above, so the chip balances its own clock to that point.
+The block was timed with a BUFx2_ASAP7_75t_R driving every input, clocks included, which gives
+``clk`` 174 ps of slew at the first buffer of the tree. A stronger clock driver only helps.
+
+Each reset is synchronized inside the block on its own clock, so the chip may assert and release
+it at any time. Each must stay low for at least 50 ns, in any order and overlap (interface
+specification, section Minimum lengths). Inside the block the path from each reset pin to its
+synchronizer is held to one ``clk`` period.
 
 Port budgets
 ------------
@@ -125,59 +184,140 @@ is 0 everywhere, so the block closes hold against data that changes right at the
      - 5.0 ns
 
 The channel estimator and the report encoder sit close to the block, which is why the budgets
-apply in both directions of each interface.
+apply in both directions of each interface. The registers on port paths sat within 32.8 ps of the
+mean clock arrival in run s1 (sign-off's port skew figure).
 
-Pins
-----
+Timing views
+------------
+
+One Liberty model per corner is written from the extracted final layout, with propagated clocks,
+in the functional mode. Each corner has its own timing session, and the constraints are the
+functional ones without their driving cell, which the model writer would otherwise add to every
+arc. The conditions are those of the kit's Liberty headers.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-     - place
-     - layer
-   * - west
-     - ``snap_*`` (67)
-     - the lower part of the edge, beside the logic band below the macros
-     - M4
-   * - east
-     - ``coef_*`` (67)
-     - the same height as the west pins
-     - M4
-   * - south
-     - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_*`` (125)
-     - the middle third of the edge
-     - M5
+   * - model
+     - corner
+     - closed for
+   * - ``csip_ss.lib``
+     - SS, 0.63 V, 100 C
+     - setup and hold
+   * - ``csip_tt.lib``
+     - TT, 0.70 V, 25 C
+     - timed in sign-off, no target of its own
+   * - ``csip_ff.lib``
+     - FF, 0.77 V, 0 C
+     - hold
 
-The pin placer orders the pins within their region after the cells, so their order along an
-edge comes from the abstract and may change between builds.
+Each model holds setup and hold at every input (``apb_pprot`` is not used and has none), setup
+alone at ``rst_n`` and ``presetn``, clock to output at every output, and the insertion of both
+clock trees. The flow leaves ``scan_en`` free when it writes them, so the scan ports have arcs on
+the functional clocks too. The models have no scan shift mode, which the chip times on the
+netlist with the shift constraints and the parasitics.
 
-Power
------
+The SRAM macro has a single typical view (0.7 V, 25 C), and the block uses it at every corner
+with a derate of 10% both ways (``set_timing_derate`` 0.90 early and 1.10 late on the macro).
+Every figure that depends on a macro's timing or power is therefore an estimate: the slack of
+paths that start or end at a macro, the SRAM hold margins, the power and the IR drop.
 
-The supply pins are the block's M9 straps, VDD and VSS, vertical, 1.6 um wide, 1.6 um apart and
-one pair every 21.6 um across the core. The chip grid must connect to every strap. M8 and
-M9 carry nothing but supply inside the block, and signals use M1 to M7.
+Hand-off views
+--------------
 
-The static drop of the block is limited to 3% per rail, measured from its M9 pins to the cell
-rails, with each SRAM counted at 3 mW (72 mW for the 24 macros). The drop of the chip grid down to
-those pins adds to it, so the chip must hold its own share of the overall budget on the straps
-and not count the block's 3% as its own.
+``make handoff`` writes the views from the final database into ``build/csip/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - The routed block, streamed with the kit's cell layouts. The kit has no layout for
+       fakeram_256x64, so its cells are left empty in the stream.
+   * - database and DEF
+     - The routed OpenROAD database and its DEF, with every supply strap.
+   * - netlists
+     - The final netlist with the physical-only cells (fill, taps, end caps) and without them.
+   * - parasitics
+     - SPEF for each sign-off corner: SS with maximum RC, TT, and FF with minimum RC.
+   * - abstract
+     - ``csip.lef``: outline, pins and supply pins, with every layer blocked over the block.
+   * - timing models
+     - ``csip_ss.lib``, ``csip_tt.lib`` and ``csip_ff.lib`` (see Timing views).
+   * - constraints
+     - The functional and scan shift SDC as the timing tool writes them on the final layout,
+       with the budgets resolved to numbers, so they stand alone.
+   * - cell list
+     - The cell-list setup script and the compliance report of each netlist.
+   * - manifest
+     - A list of every file in the folder.
+
+Run s1 predates part of this list. Its folder held the GDS, the database, the netlist without
+physical cells, one SPEF for every corner (the kit has one RC model), the LEF, the three Liberty
+models and copies of the two mode SDCs, which call the SDC procedures of the installed sign-off
+command and run only where it is installed.
+
+Cell list on the chip's flow
+----------------------------
+
+The chip's own flow can build the block's filtered kit views and check its netlists with the
+block's two scripts. The setup script writes the views:
+
+::
+
+    PLATFORM_DIR=$FLOW_HOME/platforms/asap7 tclsh flow/cells/approved_cells.tcl OUTPUT_DIR
+
+It reads the kit from ``PLATFORM_DIR``, or from ``$FLOW_HOME/platforms/asap7`` when that is not
+set, and takes the one output folder as its only argument.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - content
+   * - ``lib/``
+     - the kit's Liberty files of the R, L and SL cells at SS, TT and FF, with every cell outside
+       the list removed
+   * - ``lef/``
+     - the kit's cell LEF of each flavor, with the same cells removed and the physical-only cells
+       (taps, fillers) kept
+   * - ``approved_cells.txt``
+     - the approved cells, one a line (297 in run s1)
+   * - ``physical_cells.txt``
+     - the physical-only cells (30)
+   * - ``removed_cells.txt``
+     - each removed cell with its reason (309: 207 fractional drive, 84 three-high stack, 18
+       latch)
+
+The chip flow reads ``OUTPUT_DIR/lib`` and ``OUTPUT_DIR/lef`` in place of the kit's cell views.
+The script exits with 1 when a kit view is missing or the cells of a flavor differ between
+corners, and with 2 when it is called wrongly. The compliance check then reads any netlist or
+database against the same folder:
+
+::
+
+    tclsh flow/cells/check_cells.tcl DESIGN.v OUTPUT_DIR REPORT
+    CHECK_DESIGN=DESIGN.odb CHECK_KIT=OUTPUT_DIR CHECK_REPORT=REPORT openroad -exit -no_init flow/cells/check_cells.tcl
+
+It counts approved, physical-only and macro instances, lists every other cell with its first
+instances, and ends with PASS or FAIL (exit 1). In run s1 the synthesized netlist (101,789
+approved cells) passed, and so did the final database (108,983 approved, 589,413 physical-only,
+24 macros), which was checked by hand after the run.
 
 Scan
 ----
 
-The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``pclk``, and
-no chain mixes the clocks, because the approved cell list has no latch for a lockup stage. The
-chip must therefore not join a ``clk`` chain to the ``pclk`` chain without a lockup of its own.
-Every chain enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. Each scan flop has only an
-inverting output, so the shift data inverts at every flop, and a chain with an odd number of flops
-gives its data out inverted. The stitching writes the length of each chain into its report
-(``build/csip/reports/scan_chains.txt``).
+The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk`` (676 or 677 flops each in run
+s1) and chain 15 by ``pclk`` (84 flops). No chain mixes the clocks, because the approved cell
+list has no latch for a lockup stage, so the chip must not join a ``clk`` chain to the ``pclk``
+chain without a lockup of its own. Every chain enters at ``scan_in[i]`` and leaves at
+``scan_out[i]``. Each scan flop has only an inverting output, so the shift data inverts at every
+flop, and a chain with an odd number of flops gives its data out inverted. The stitching writes
+the length of each chain into its report (``build/csip/reports/scan_chains.txt``).
 
-``scan_en`` is shared by every chain. It is also the test enable of every clock gate, and it
-holds every SRAM idle, because the macros are on no chain. The block is constrained for shift at
+``scan_en`` is shared by every chain. It is also the test enable of every clock gate, and it holds
+every SRAM idle, because the macros are on no chain. The block is constrained for shift at
 100 MHz on both clocks and has no capture-mode constraints of its own.
 
 What the chip must provide
@@ -189,18 +329,16 @@ What the chip must provide
 * Outside delays within the port budgets above, with the drivers and loads stated.
 * For the stated throughput, each snapshot's 1,024 beats within 11,100 ``clk`` cycles of its first
   beat and ``coef_ready`` held high, which gives one snapshot every 12,288 cycles at the built
-  ``LANES`` = 2. The interface specification, section Input burst contract and throughput, gives
-  the contract.
-* A connection to every M9 supply strap within the chip's share of the drop.
+  ``LANES`` = 2 (interface specification, section Input burst contract and throughput).
+* A connection to all 26 M9 supply straps, with the chip's own drop within its share of the 3%.
 
 Open items
 ----------
 
-The block is not signed off yet. The README's table gives each target against its measured
-result, and the runs table gives how far each run of the flow has gone. These are known now:
-
-* The block is about twice the planned size. At ``LANES`` = 2 the placed estimate is about
-  106,000 instances against about 50,000 (the specification, section Size and the lane count).
-* The static drop has not been analysed, and the strap pitches are a first choice.
-* The SRAMs have a typical view only, so every figure that rests on it, the timing models
-  included, is an estimate.
+The block is not signed off. The sign-off of run s1's database (run s2) ended open on the rtl
+check, which leaves 1,002 register next states of the final netlist unproved against the RTL,
+while equivalence against the synthesized netlist and the gate-level simulations pass. The
+flow's own limits on the ``clk`` tree (58 ps of skew, SRAM clocks 10 to 50 ps ahead) were missed
+in run s1, while sign-off's timing and clock checks passed. The block places 108,983 cells
+against the requirement's estimate of about 50,000, and the specification's plan is now 109,000
+(section Size and the lane count).
