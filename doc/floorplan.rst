@@ -3,44 +3,16 @@ Floorplan and power plan
 
 The csip block is a rectangle 1.4 wide to 1 tall. Its 24 fakeram_256x64 macros stand in eight
 columns of three along the north edge of the core, and the logic fills the channels between the
-columns and a band along the south edge. The flow derives every size below from the synthesized
-netlist, so the numbers move with the RTL. The figures in this page are those of the synthesis
-at ``LANES`` = 2.
+columns and a band along the south edge. The figures on this page are those of run s1, built from
+the frozen RTL.
 
 Outline
 -------
 
-The core is sized for 56% starting utilization, counting the standard cells and the macros of the
-synthesized netlist over the core area. The die keeps a margin of 2.16 um around the core (eight
-rows, forty sites), and its width is 1.4 times its height. With a standard cell area A\ :sub:`c`,
-a macro area A\ :sub:`m`, a margin m and a die height h, the core must satisfy
-
-   (1.4 h − 2m) (h − 2m) = (A\ :sub:`c` + A\ :sub:`m`) / 0.56
-
-The core height is then rounded to whole rows of 0.27 um and the width to whole sites of
-0.054 um.
-
-.. list-table::
-   :header-rows: 1
-
-   * - quantity
-     - value
-   * - standard cells of the synthesized netlist (102,339 cells, LEF area)
-     - 12,256 um²
-   * - macros, 24 × 16.72 um × 42 um
-     - 16,854 um²
-   * - core area needed at 56%
-     - 51,982 um²
-   * - core
-     - 270.76 um × 191.97 um (711 rows)
-   * - die
-     - 275.08 um × 196.29 um (1.401 : 1)
-   * - starting utilization
-     - 56.0%
-
-The scan flops are larger than the flops of the synthesized netlist, and taps, end caps and
-repair buffers are added later, so the placed utilization is higher than the starting one. The
-outline is never grown for them.
+The specification derives the outline from the frozen netlist (section Floorplan, power and clock
+tree): a die of 274.968 um × 196.56 um around a core of 270.648 um × 192.24 um, with a margin of
+2.16 um, at 56.0% starting utilization. The floorplan stage computes it from the outline settings
+of the flow and never grows it for the scan flops, taps and buffers that come later.
 
 Macros
 ------
@@ -90,15 +62,14 @@ their master and sorts them by these names, so a macro that matches none of them
 
 The outer columns are flush with the west and east core edges. The three macros of a column stand
 1.92 um apart, because macros that abut left spacing markers on the M4 pins next to the shared
-edge in the first routing (run r1). The width left over is split equally between the seven channels:
+edge in the first routing (run r1). The width left over is split equally between the seven
+channels, 19.56 um each, which is nearly twice the 10 um that a pin channel needs.
 
-   channel = (270.76 − 8 × 16.72) / 7 = 19.57 um
-
-which is nearly twice the 10 um that a pin channel needs. The columns are flush with the north
-core edge. Their top lies on the nearest multiple of 0.048 um below the core top (210.048 um),
-because the M4 tracks lie at 0.012 + 0.048k um and each macro pin 0.060 um above the macro's
-origin, so every pin then sits on a track. The top is at 194.112 um and the stack of three is
-129.84 um tall with its two gaps, which leaves a band of about 62 um under the macros.
+The columns are flush with the north core edge. Their top lies on the nearest multiple of
+0.048 um at or below the core top, because the M4 tracks lie at 0.012 + 0.048k um and each macro
+pin 0.060 um above the macro's origin, so every pin then sits on a track. The core top (194.40 um)
+is such a multiple, so the columns reach it, and the stack of three with its two gaps ends
+129.84 um lower, at 64.56 um. That leaves the south band of 62.40 um under the macros.
 
 Rows stop 2 um short of every macro, and no cell is placed in that halo.
 
@@ -110,7 +81,7 @@ beside the snapshot pins, the delay DFT under the transpose and history columns,
 the register file and the synchronizers in the middle, and the output merge at its east end beside
 the coefficient pins. The lanes sit in the channels beside the history and weight columns. The
 placer finds these places from the connections to the macros and pins, and the flow sets no
-region. The band is about 62 um tall rather than the 45 um of the first estimate, because the logic
+region. The band is 62.40 um tall rather than the 45 um of the first estimate, because the logic
 came out larger than estimated.
 
 Pins
@@ -139,8 +110,9 @@ Power grid
 ----------
 
 Every cell row has its VDD and VSS rails on M1, repeated on M2 above them (0.018 um wide, one
-rail of each net in every 0.54 um row pair). Straps on M5, M6 and M7 carry the current down to the rails, and a
-mesh on M8 and M9 spreads it over the block from the M9 straps, which are the block's supply pins.
+rail of each net in every 0.54 um row pair). Straps on M5, M6 and M7 carry the current down to
+the rails, and a mesh on M8 and M9 spreads it over the block from the M9 straps, which are the
+block's supply pins.
 Signals route on M1 to M7, so M8 and M9 carry nothing but supply.
 
 .. list-table::
@@ -189,15 +161,16 @@ break the cut spacing there.
 The macros block M1 to M4 only. Their supply pins are M4 rails across the whole macro, 0.384 um
 apart, and the core's M5 straps cross every macro and drop vias onto them. A column takes three
 VDD and three VSS straps. One M5 strap of the westmost column overlaps the end of the macro's rails
-by less than a cut, so it gets no via there, and the grid generator reports it (PDN-0110).
+by less than a cut, so it gets no via there, and the grid generator reports it (165 PDN-0110
+warnings at x = 18.792 um in run s1).
 
 The specification limits the static drop to 3% per rail with each SRAM at 3 mW, which is 72 mW
-for the 24 macros. The drop has not been analysed yet, and the strap pitches above are a first
-choice to be checked against it.
+for the 24 macros. Sign-off's IR check of run s1, fed from every M9 strap, read 1.14% (8.0 mV) on
+VDD and 1.06% on VSS with these pitches.
 
 Taps
 ----
 
 Every row, including the short ones beside the macros, gets an end cap at each end and taps at
-most 25 um apart, inside the kit's rule of 30 um along each well. At ``LANES`` = 2 that is
-7,122 end caps and 1,190 taps.
+most 25 um apart, inside the kit's rule of 30 um along each well. Run s1 has 7,292 end caps and
+1,125 taps.
