@@ -12,9 +12,9 @@ frozen RTL from a clean checkout, unless it names another run.
 Outline and pins
 ----------------
 
-Signal pins sit on the die edge, each a 0.084 um by 0.024 um shape. The pin placer orders the pins of a
-group by the placed cells, so the order and the exact positions along an edge come from the LEF
-of each build. The spans below are those of run s1.
+Signal pins sit on the die edge, each a 0.084 um by 0.024 um shape. The pin placer orders the pins
+of a group by the placed cells, so the order and the exact positions along an edge come from the
+LEF of each build. The spans below are those of run s1.
 
 .. list-table::
    :header-rows: 1

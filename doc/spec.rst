@@ -448,13 +448,13 @@ Stage by stage, run s1 had 101,959 cells after detailed placement, 107,490 after
 and its repair, 107,589 after routing and 108,983 after the ECO. So repair costs about 0.5% net,
 the clock tree about 1% and hold fixing about 6%.
 
-Hold buffers are the largest addition and the least settled one. The plan expected them at the
-SRAM inputs, and the SRAM branches of the tree cut those to 103. Instead they went to the scan
-paths, where a flop drives the next one in its chain through almost no logic, so the spread of
-the ``clk`` tree (73.8 ps at SS and 58.8 ps at FF in run s1) takes the whole hold margin. A better balanced
+Hold buffers are the largest addition and the least settled one. The plan expected them at the SRAM
+inputs, and the SRAM branches of the tree cut those to 103. Instead they went to the scan paths,
+where a flop drives the next one in its chain through almost no logic, so the spread of the ``clk``
+tree (73.8 ps at SS and 58.8 ps at FF in run s1) takes the whole hold margin. A better balanced
 tree would remove some of them, and even without all 3,835 the count (about 105,100) would stay
-inside the 10% band. The band also covers the tens of cells that small RTL changes move,
-and it excludes every other lane count, since four lanes would place about 150,000 cells.
+inside the 10% band. The band also covers the tens of cells that small RTL changes move, and it
+excludes every other lane count, since four lanes would place about 150,000 cells.
 
 Timing budget
 -------------
