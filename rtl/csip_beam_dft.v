@@ -48,7 +48,6 @@ module csip_beam_dft (
     reg  [5:0] twiddled_tag;
 
     reg  [3:0] final_count;
-    reg  [5:0] final_tag_hold;
 
     // Datapath clock
     wire active = in_valid
@@ -192,13 +191,15 @@ module csip_beam_dft (
         endcase
     end
 
-    reg [7:0] twiddle;
+    // The sine code's low bit always equals the cosine code's, so twiddle[4]
+    // serves both.
+    reg [7:1] twiddle;
     reg       cos_negative;
     reg       sin_negative;
 
     always @(posedge gclk) begin
         if (stage_pop[1])
-            twiddle <= next_twiddle;
+            twiddle <= next_twiddle[7:1];
         if (stage_out_valid[1]) begin
             cos_negative <= twiddle[7];
             sin_negative <= twiddle[3];
@@ -229,7 +230,8 @@ module csip_beam_dft (
 
     // Output position and frame tag
     wire [3:0] final_position = stage_out_first[3] ? 4'd0 : final_count;
-    wire [5:0] final_tag = stage_out_first[3] ? stage_tag[23:18] : final_tag_hold;
+    // Between first beats the tag stays in out_addr, which holds it as {tag[0], tag[5:1]}
+    wire [5:0] final_tag = stage_out_first[3] ? stage_tag[23:18] : {out_addr[4:0], out_addr[5]};
     wire [3:0] final_beam = {final_position[0], final_position[1], final_position[2], final_position[3]};
 
     always @(posedge clk) begin
@@ -247,10 +249,8 @@ module csip_beam_dft (
 
     // out_addr = (beam*2 + rx)*32 + sb with the tag holding {sb, rx}
     always @(posedge gclk) begin
-        if (stage_out_valid[3]) begin
-            final_tag_hold <= final_tag;
-            out_addr       <= {final_beam, final_tag[0], final_tag[5:1]};
-        end
+        if (stage_out_valid[3])
+            out_addr <= {final_beam, final_tag[0], final_tag[5:1]};
     end
 
     // Butterflies, twiddle and rounding for each polarization
@@ -360,7 +360,7 @@ module csip_beam_dft (
                         next_im_by_cos = 33'd0;
                     end
                 endcase
-                case (twiddle[2:0])
+                case ({twiddle[2:1], twiddle[4]})
                     3'd1: begin
                         next_re_by_sin = re_times_6270;
                         next_im_by_sin = im_times_6270;

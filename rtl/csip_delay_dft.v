@@ -271,22 +271,30 @@ module csip_delay_dft (
         endcase
     end
 
+    // C + S and C - S differ by 2S, so the difference keeps its low bit in
+    // twiddle_sum[0].
     reg signed [15:0] twiddle_cos;
-    reg signed [15:0] twiddle_difference;
+    reg        [15:1] twiddle_difference_high;
     reg signed [15:0] twiddle_sum;
 
     always @(posedge gclk) begin
-        twiddle_cos        <= next_cos;
-        twiddle_difference <= next_difference;
-        twiddle_sum        <= next_sum;
+        twiddle_cos             <= next_cos;
+        twiddle_difference_high <= next_difference[15:1];
+        twiddle_sum             <= next_sum;
     end
+
+    wire signed [15:0] twiddle_difference = {twiddle_difference_high, twiddle_sum[0]};
 
     // Second twiddle, T32[(4*m3*(q1 + 2*q2)) mod 32] at position 4*q1 + 2*q2 + m3
     // of a block of eight: 0, 45, 90 or 135 degrees.
     reg [1:0] rotation;
 
+    // Both polarizations scale in the same cycles, so one flop follows rotation[0]
+    reg       operand_scaled;
+
     always @(posedge gclk) begin
         rotation <= rotation_element[0] ? {rotation_element[1], rotation_element[2]} : 2'd0;
+        operand_scaled <= rotation[0];
     end
 
     // Butterflies, twiddles and rounding for each polarization
@@ -444,7 +452,6 @@ module csip_delay_dft (
 
             reg signed [21:0] operand_re;
             reg signed [21:0] operand_im;
-            reg               operand_scaled;
 
             always @(posedge gclk) begin
                 case (rotation)
@@ -465,7 +472,6 @@ module csip_delay_dft (
                         operand_im <= part_negated_sum;
                     end
                 endcase
-                operand_scaled <= rotation[0];
             end
 
             wire signed [35:0] wide_re = {{14{operand_re[21]}}, operand_re};

@@ -59,7 +59,7 @@ module csip_history #(
 
     // Bank of each pair read, (now_bank - age) mod 12
     reg [3:0] pair_bank [0:PAIRS-1];
-    reg [3:0] pair_bank_q [0:PAIRS-1];
+    reg [4*PAIRS-1:0] pair_bank_q;
 
     integer pair;
     integer pair_reg;
@@ -77,12 +77,11 @@ module csip_history #(
 
     always @(posedge clk) begin
         if (rst) begin
-            for (pair_reg = 0; pair_reg < PAIRS; pair_reg = pair_reg + 1)
-                pair_bank_q[pair_reg] <= 4'd0;
+            pair_bank_q <= {4*PAIRS{1'b0}};
         end else begin
             for (pair_reg = 0; pair_reg < PAIRS; pair_reg = pair_reg + 1)
                 if (rd_en[pair_reg])
-                    pair_bank_q[pair_reg] <= pair_bank[pair_reg];
+                    pair_bank_q[4*pair_reg +: 4] <= pair_bank[pair_reg];
         end
     end
 
@@ -152,7 +151,7 @@ module csip_history #(
     genvar p;
     generate
         for (p = 0; p < PAIRS; p = p + 1) begin : g_pair
-            assign rd_data[64*p +: 64] = bank_rdata[pair_bank_q[p]];
+            assign rd_data[64*p +: 64] = bank_rdata[pair_bank_q[4*p +: 4]];
         end
     endgenerate
 

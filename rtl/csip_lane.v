@@ -18,11 +18,11 @@ module csip_lane #(
     input  wire [3:0]  c_mu,
     input  wire        group_start,
     input  wire [7:0]  group_base,
-    output reg         rd_en,
+    output wire        rd_en,
     output reg  [3:0]  rd_age,
     output reg  [7:0]  rd_addr,
     output reg         x0_en,
-    output reg  [7:0]  x0_addr,
+    output wire [7:0]  x0_addr,
     input  wire [63:0] rd_data,
     input  wire [63:0] x0_data,
     output reg         res_valid,
@@ -146,47 +146,47 @@ module csip_lane #(
     // History and weight requests
     reg [WBANKS-1:0] wt_ce;
     reg              wt_we;
-    reg [7:0]        wt_addr;
+    reg [6:0]        wt_word;
     reg [1:0]        wt_bank;
     reg              wt_read_s2;
     reg [1:0]        wt_bank_s2;
-    reg              hist_s2;
     reg              x0_s2;
 
     integer bank_index;
 
     always @(posedge clk) begin
         if (rst) begin
-            rd_en      <= 1'b0;
             rd_age     <= 4'd0;
             rd_addr    <= 8'd0;
             x0_en      <= 1'b0;
-            x0_addr    <= 8'd0;
             wt_ce      <= {WBANKS{1'b0}};
             wt_we      <= 1'b0;
-            wt_addr    <= 8'd0;
+            wt_word    <= 7'd0;
             wt_bank    <= 2'd0;
             wt_read_s2 <= 1'b0;
             wt_bank_s2 <= 2'd0;
-            hist_s2    <= 1'b0;
             x0_s2      <= 1'b0;
         end else begin
-            rd_en   <= active && m_ok;
             rd_age  <= age;
             rd_addr <= word;
             x0_en   <= active && error_pass && (pos[2:0] == X0_SLOT) && m_ok;
-            x0_addr <= word;
             for (bank_index = 0; bank_index < WBANKS; bank_index = bank_index + 1)
                 wt_ce[bank_index] <= (read_req || write_req) && (access_bank == bank_index);
             wt_we      <= write_req;
-            wt_addr    <= access_addr;
+            wt_word    <= access_addr[7:1];
             wt_bank    <= access_bank;
             wt_read_s2 <= (|wt_ce) && !wt_we;
             wt_bank_s2 <= wt_bank;
-            hist_s2    <= rd_en;
             x0_s2      <= x0_en;
         end
     end
+
+    // The x0 read goes to the same word as the history read, and the weight
+    // address's low bit is the tap pair's low bit, which rd_age[1] holds.
+    // Each value has one flop, so that synthesis has no copies to merge.
+    assign x0_addr = rd_addr;
+
+    wire [7:0] wt_addr = {wt_word, rd_age[1]};
 
     // Product control pipeline, stage 1 (request) to stage 7
     reg [7:1] act_s;
@@ -194,7 +194,7 @@ module csip_lane #(
     reg [7:1] error_s;
     reg [7:1] update_s;
     reg [7:1] predict_s;
-    reg [7:1] half_s;
+    reg [7:2] half_s;
     reg [7:1] first_s;
     reg [7:1] last_s;
     // Coefficient index of each stage: one plain register per stage (not an array),
@@ -209,7 +209,7 @@ module csip_lane #(
             error_s   <= 7'd0;
             update_s  <= 7'd0;
             predict_s <= 7'd0;
-            half_s    <= 7'd0;
+            half_s    <= 6'd0;
             first_s   <= 7'd0;
             last_s    <= 7'd0;
             {coef_s1, coef_s2, coef_s3, coef_s4, coef_s5, coef_s6, coef_s7} <= 21'd0;
@@ -219,13 +219,17 @@ module csip_lane #(
             error_s   <= {error_s[6:1], error_pass};
             update_s  <= {update_s[6:1], update_pass};
             predict_s <= {predict_s[6:1], predict_pass};
-            half_s    <= {half_s[6:1], half};
+            half_s    <= {half_s[6:2], rd_age[0]};
             first_s   <= {first_s[6:1], first};
             last_s    <= {last_s[6:1], last};
             {coef_s1, coef_s2, coef_s3, coef_s4, coef_s5, coef_s6, coef_s7} <=
                 {coef, coef_s1, coef_s2, coef_s3, coef_s4, coef_s5, coef_s6};
         end
     end
+
+    // Stage 1's history request is valid_s[1] and its half is rd_age[0], so
+    // half_s starts at stage 2.
+    assign rd_en = valid_s[1];
 
     // Result drain
     reg       owed;
@@ -287,7 +291,7 @@ module csip_lane #(
     always @(posedge gclk) begin
         if (wt_read_s2)
             weight_q <= bank_rdata[wt_bank_s2];
-        if (hist_s2)
+        if (valid_s[2])
             sample_q <= POL ? rd_data[63:32] : rd_data[31:0];
         if (x0_s2)
             x0_q <= POL ? x0_data[63:32] : x0_data[31:0];

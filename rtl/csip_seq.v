@@ -30,14 +30,14 @@ module csip_seq (
     input  wire        clear_busy,
 
     output reg         c_start,
-    output reg  [3:0]  c_bank,
+    output wire [3:0]  c_bank,
     output reg  [3:0]  c_mu,
     output reg  [15:0] c_slot,
     input  wire        c_done,
 
     output wire        status_busy,
     output reg  [3:0]  status_fill,
-    output reg  [15:0] status_slot,
+    output wire [15:0] status_slot,
     output reg         status_frame_error
 );
 
@@ -221,23 +221,29 @@ module csip_seq (
         .gclk    (slot_clk)
     );
 
+    // Stages B and C of one slot use the same history bank, and the slot
+    // number and the predicted slot (four later) share their two low bits,
+    // so those bits have one flop each.
+    reg [15:2] status_slot_high;
+
     always @(posedge slot_clk) begin
         if (rst) begin
             dft_d0 <= 5'd0;
             wr_bank <= 4'd0;
-            c_bank <= 4'd0;
             c_mu <= 4'd0;
             c_slot <= 16'd0;
-            status_slot <= 16'd0;
+            status_slot_high <= 14'd0;
         end else begin
             dft_d0 <= pending_d0;
             wr_bank <= pointer;
-            c_bank <= pointer;
             c_mu <= pending_mu;
             c_slot <= pending_slot + 16'd4;
-            status_slot <= pending_slot;
+            status_slot_high <= pending_slot[15:2];
         end
     end
+
+    assign c_bank = wr_bank;
+    assign status_slot = {status_slot_high, c_slot[1:0]};
 
     // status
     assign status_busy = (state != IDLE);

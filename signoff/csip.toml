@@ -39,53 +39,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so scan_out is rewired from its RTL tie-off"
 
-# Registers merged by synthesis
-# Synthesis merges a register with another that holds the same value, in places a cycle
-# apart in another lane or unit. The rtl check found no partner for these 38 in a trial on
-# the tree of run c2, so what they feed rests on its random runs.
-[[retimed]]
-registers = [
-    "g_lane[1].u_lane.half_s[5]",
-    "g_lane[1].u_lane.half_s[4]",
-    "g_lane[1].u_lane.half_s[3]",
-    "g_lane[1].u_lane.half_s[2]",
-    "g_lane[1].u_lane.half_s[1]",
-    "g_lane[1].u_lane.half_s[6]",
-    "u_history.pair_bank_q[0][0]",
-    "u_history.pair_bank_q[0][1]",
-    "u_history.pair_bank_q[0][2]",
-    "u_history.pair_bank_q[0][3]",
-    "g_lane[0].rd_addr[0]",
-    "g_lane[0].rd_addr[1]",
-    "g_lane[0].rd_addr[2]",
-    "g_lane[0].rd_addr[3]",
-    "g_lane[0].rd_addr[4]",
-    "g_lane[0].rd_addr[5]",
-    "g_lane[0].rd_addr[6]",
-    "g_lane[0].rd_addr[7]",
-    "g_lane[0].rd_en",
-    "g_lane[1].rd_en",
-    "g_lane[0].u_lane.wt_addr[0]",
-    "g_lane[0].u_lane.hist_s2",
-    "g_lane[1].u_lane.hist_s2",
-    "history_wr_bank[0]",
-    "history_wr_bank[1]",
-    "history_wr_bank[2]",
-    "history_wr_bank[3]",
-    "main_slot[0]",
-    "main_slot[1]",
-    "u_delay_dft.g_pol[0].difference_low[0]",
-    "u_delay_dft.g_pol[0].operand_scaled",
-    "u_beam_dft.twiddle[0]",
-    "u_beam_dft.final_tag_hold[0]",
-    "u_beam_dft.final_tag_hold[1]",
-    "u_beam_dft.final_tag_hold[2]",
-    "u_beam_dft.final_tag_hold[3]",
-    "u_beam_dft.final_tag_hold[4]",
-    "u_beam_dft.final_tag_hold[5]",
-]
-reason = "synthesis merges each with a register that holds the same value, in places a cycle apart in another lane or unit, and leaves it no partner"
-
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "reset"
