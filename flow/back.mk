@@ -109,7 +109,7 @@ check-sram-clocks:
 
 check-clock-slew:
 	@mkdir -p $(OWN)
-	@for mode in func shift; do for corner in ss ff; do \
+	@for mode in func shift; do for corner in ss tt ff; do \
 	    env $(BACK_CHECK_ENV) CHECK_CORNER=$$corner CHECK_SDC=constraints/csip_$$mode.sdc \
 	        $(OPENROAD_RUN) flow/checks/clock_slew.tcl >$(OWN)/clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep '^clock slew\|^CHECK' $(OWN)/clock_slew_$${mode}_$$corner.log; \

@@ -44,6 +44,9 @@ for chain in range(CHAINS):
         previous = f"{flop}_qn"
     body.append(f" BUFx2_ASAP7_75t_L chain{chain}_out (.A({previous}),\n    .Y(scan_out[{chain}]));\n")
 write("scan_good.v", scan_ports, wires + body)
+# The same with the gate tied open, so that the clock reaches its flops
+# in the clock checks
+write("clock_good.v", scan_ports, wires + [" TIEHIx1_ASAP7_75t_L gate_on (.H(gate_enable));\n"] + body[1:])
 
 # Cells: approved logic, physical-only cells and a macro; the bad copy
 # adds one three-high AND-OR gate under an escaped name

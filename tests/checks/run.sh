@@ -25,6 +25,7 @@ kit=${CSIP_KIT_DIR:-build/kit}
 layout_dir=${CHECKS_LAYOUT:-build/csip}
 synth_netlist=${CHECKS_SYNTH:-build/csip/synth.v}
 openroad_run="openroad -exit -no_init -no_splash -threads 3"
+export CSIP_THREADS=3
 rm -rf "$inputs" "$logs" "$out/xcheck" "$out/scan"
 mkdir -p "$inputs" "$logs"
 misses=0
@@ -118,6 +119,33 @@ mkdir -p "$inputs/kit_without_list"
 check_case size_no_physical_list bad '^CHECK FAIL: cannot read .*physical_cells.txt' \
     python3 flow/checks/placed_size.py "$inputs/size_good.v" "$inputs/kit_without_list" 50000 10
 
+# Clock-path slew on an unplaced database of a small netlist, whose clock
+# pins see only pin loads. The limit is read wherever the SDC puts it.
+make_input small_db env CSIP_KIT="$kit" SMALL_NETLIST="$inputs/clock_good.v" SMALL_DB="$inputs/small.odb" \
+    SMALL_SPEF="$inputs/small.spef" $openroad_run tests/checks/small_db.tcl
+cat >"$inputs/small.sdc" <<'SDC'
+source /opt/signoff/sdc.tcl
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+SDC
+small_slew() {
+    local name=$1 kind=$2 verdict=$3
+    shift 3
+    { cat "$inputs/small.sdc"; printf '%s\n' "$@"; } >"$inputs/small_$name.sdc"
+    check_case "clock_slew_small_$name" "$kind" "$verdict" \
+        env CSIP_KIT="$kit" CHECK_DB="$inputs/small.odb" CHECK_SPEF="$inputs/small.spef" CHECK_CORNER=ss \
+        CHECK_SDC="$inputs/small_$name.sdc" $openroad_run flow/checks/clock_slew.tcl
+}
+slew_over='^CHECK FAIL: [0-9]+ clock pin slews over the limit'
+small_slew loose good '^CHECK PASS: clock slew' 'set_max_transition -clock_path 1000 [all_clocks]'
+small_slew data_path good '^CHECK N/A' 'set_max_transition -data_path 7 [all_clocks]'
+small_slew after_options bad "$slew_over" 'set_max_transition -clock_path 7 [all_clocks]'
+small_slew variable bad '^CHECK FAIL: 108 clock pin slews' 'set clock_slew 7' \
+    'set_max_transition -rise -clock_path $clock_slew [get_clocks clk]'
+small_slew one_clock bad '^CHECK FAIL: 7 clock pin slews' \
+    'set_max_transition -clock_path 1000 [get_clocks clk]' 'set_max_transition -fall -clock_path 7 [get_clocks pclk]'
+
 # make signoff's status, with two cheap own checks on small netlists and a
 # stand-in for the sign-off run
 signoff_make="make --no-print-directory signoff-run CSIP_BUILD=$out/signoff_status CSIP_KIT_DIR=$kit"
@@ -151,8 +179,11 @@ if [ $layout -eq 1 ]; then
     check_case sram_clocks_tight bad '^CHECK FAIL: ss: .*(slew [0-9.]+ ps over|ahead of the registers)' \
         env $layout_env CHECK_SDC=constraints/csip_func.sdc "CHECK_SRAM_LIMITS=5 40 41" \
         $openroad_run flow/checks/sram_clocks.tcl
-    { cat constraints/csip_func.sdc; echo "set_max_transition 5 -clock_path [all_clocks]"; } >"$inputs/csip_func_slew5.sdc"
-    check_case clock_slew_tight bad '^CHECK FAIL: [0-9]+ clock pins over' \
+    { cat constraints/csip_func.sdc; echo "set_max_transition -clock_path 1000 [all_clocks]"; } >"$inputs/csip_func_slew1000.sdc"
+    check_case clock_slew_loose good '^CHECK PASS: clock slew' \
+        env $layout_env CHECK_SDC="$inputs/csip_func_slew1000.sdc" $openroad_run flow/checks/clock_slew.tcl
+    { cat constraints/csip_func.sdc; echo "set_max_transition -clock_path -rise 5 [get_clocks clk]"; } >"$inputs/csip_func_slew5.sdc"
+    check_case clock_slew_tight bad "$slew_over" \
         env $layout_env CHECK_SDC="$inputs/csip_func_slew5.sdc" $openroad_run flow/checks/clock_slew.tcl
 
     # Floorplan: the placed database, and a copy with one macro moved down
