@@ -41,21 +41,8 @@ eco: final
 	    env $(BACK_ENV) CSIP_DB_IN=$(CSIP_BUILD)/6_eco.odb CSIP_OUT=$(CSIP_BUILD) $(OPENROAD_RUN) flow/final.tcl'
 	@cat $(REPORTS)/eco.txt $(REPORTS)/final.txt
 
-# Hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC
-BACK_CORNERS := ss tt ff
-handoff: eco
-	@$(STAGE) $(STAMPS)/handoff.stamp $(LOGS)/handoff.log flow/final.tcl $(FLOW_COMMON) $(KIT_STAMP) \
-	    $(call BACK_OUTPUTS,$(CSIP_BUILD)) $(CSIP_SDC) $(BACK_SHIFT_SDC) -- \
-	    $(BACK_VIEWS)/csip.lef $(foreach corner,$(BACK_CORNERS),$(BACK_VIEWS)/csip_$(corner).lib) -- \
-	    bash -c 'set -e; mkdir -p $(BACK_VIEWS); \
-	    grep -v "^set_driving_cell" $(CSIP_SDC) > $(BACK_VIEWS)/csip_views.sdc; \
-	    for corner in $(BACK_CORNERS); do \
-	        env $(BACK_ENV) CSIP_DB_IN=$(BACK_FINAL).odb CSIP_OUT=$(CSIP_BUILD) CSIP_SPEF=$(BACK_FINAL).spef \
-	            CSIP_VIEW_CORNER=$$corner CSIP_VIEWS=$(BACK_VIEWS) CSIP_VIEW_SDC=$(BACK_VIEWS)/csip_views.sdc \
-	            $(OPENROAD_RUN) flow/final.tcl; \
-	    done; \
-	    cp $(BACK_FINAL).gds $(BACK_FINAL).v $(BACK_FINAL).spef $(BACK_FINAL).odb $(BACK_VIEWS)/; \
-	    cp $(CSIP_SDC) $(BACK_SHIFT_SDC) $(BACK_VIEWS)/'
+# Hand-off views
+include flow/handoff.mk
 
 # Own checks on the final layout
 BACK_CHECK_DB ?= $(BACK_FINAL).odb
