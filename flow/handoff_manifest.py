@@ -5,9 +5,9 @@ import os
 import sys
 
 EXTRACTION = ("extracted once from csip.odb by OpenROAD extract_parasitics with the platform's "
-              "rcx_patterns.rules, the only RC rule set of the kit (model index 0). The same extraction "
-              "serves SS, TT and FF unscaled, as the sign-off command times ASAP7, so the three SPEF files "
-              "are identical")
+              "rcx_patterns.rules (model index 0). The kit has one RC rule set, so there is no maximum or "
+              "minimum RC to extract: the sign-off command times every corner with this one extraction "
+              "unscaled, and csip_tt.spef and csip_ff.spef are copies of this file")
 
 CONTENT = {
     "csip.gds": "layout, streamed by KLayout with the kit's cell layouts; fakeram_256x64 has no layout and is left empty",
@@ -15,17 +15,19 @@ CONTENT = {
     "csip.def": "routed DEF of csip.odb",
     "csip.v": "final netlist without physical-only cells (taps, fill, decap as listed in the kit's physical_cells.txt)",
     "csip_physical.v": "final netlist with every instance, physical-only cells included",
-    "csip_ss.spef": "parasitics for SS, 0.63 V, 100 C, maximum RC: " + EXTRACTION,
-    "csip_tt.spef": "parasitics for TT: the extraction of csip_ss.spef",
-    "csip_ff.spef": "parasitics for FF, minimum RC: the extraction of csip_ss.spef",
+    "csip_ss.spef": "parasitics for SS (0.63 V, 100 C), " + EXTRACTION,
+    "csip_tt.spef": "parasitics for TT, a copy of csip_ss.spef (one RC rule set)",
+    "csip_ff.spef": "parasitics for FF, a copy of csip_ss.spef (one RC rule set)",
     "csip.lef": "abstract: outline, signal pins as placed, VDD and VSS straps on M9, obstructions "
                 "(write_abstract_lef -bloat_occupied_layers)",
     "csip_ss.lib": "timing model at SS, functional mode, written in a session with SS alone "
                    "(write_timing_model from csip_views.sdc, extracted parasitics, propagated clocks)",
     "csip_tt.lib": "timing model at TT, functional mode, made as csip_ss.lib",
     "csip_ff.lib": "timing model at FF, functional mode, made as csip_ss.lib",
-    "csip_func.sdc": "functional mode constraints, the project's SDC as OpenSTA write_sdc gives it with the "
-                     "budgets resolved (times in ps, loads in fF)",
+    "csip_func.sdc": "functional mode constraints, the project's SDC as OpenSTA write_sdc gives it (times in ps, "
+                     "loads in fF). Port budgets count from the clock pin of the register nearest the mean clock "
+                     "arrival at SS, TT and FF together (-reference_pin). The reasons for each exception stay "
+                     "as comments in the project's SDC, since write_sdc drops them",
     "csip_shift.sdc": "scan shift mode constraints, resolved as csip_func.sdc",
     "csip_views.sdc": "csip_func.sdc without set_driving_cell, which made the timing models",
     "csip_pins.tsv": "each port's edge and layer from the floorplan settings and its shapes in csip.odb, in um",
@@ -61,6 +63,7 @@ def main(arguments):
 
     lines = [f"# csip hand-off, run {run}, commit {commit}",
              f"# made from the final database {os.path.abspath(source)}",
+             *(["# +modified: the checkout held uncommitted changes to tracked files"] if commit.endswith("+modified") else []),
              "file\tbytes\tsha256\trun\tcommit\tcontent"]
     for name in present:
         path = os.path.join(folder, name)
