@@ -47,8 +47,20 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# Outline and utilization: the synthesized netlist sized the core
+# Outline: the die and core frozen in the settings, exactly. The starting
+# utilization of this netlist is reported against its target at freeze.
 puts "Outline"
+set frozen_die [list 0 0 [expr {round($csip(die_width) * $dbu)}] [expr {round($csip(die_height) * $dbu)}]]
+set margin [expr {round($csip(core_margin) * $dbu)}]
+set frozen_core [list $margin $margin [expr {$margin + round($csip(core_width) * $dbu)}] \
+    [expr {$margin + round($csip(core_height) * $dbu)}]]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+proc box_um {box} {
+    return [join [lmap value $box {format %.3f [um $value]}] " "]
+}
+expect {$die_box eq $frozen_die} "die ([box_um $die_box]) differs from the frozen die ([box_um $frozen_die]) um"
+expect {$core_box eq $frozen_core} "core ([box_um $core_box]) differs from the frozen core ([box_um $frozen_core]) um"
 set netlist [csip_env CHECK_NETLIST]
 set channel [open $netlist r]
 set text [read $channel]
@@ -70,9 +82,10 @@ foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set aspect [expr {double([$die dx]) / [$die dy]}]
-puts [format "  die %.2f x %.2f um (%.3f : 1), core %.1f um2, starting utilization %.2f%% (%d cells), placed %.2f%%" \
-    [um [$die dx]] [um [$die dy]] $aspect $core_area [expr {100 * $start}] $synth_cells [expr {100 * $placed_area / $core_area}]]
-expect {abs($start - $target_utilization) <= 0.005} [format "starting utilization %.2f%%" [expr {100 * $start}]]
+puts [format "  die %.3f x %.3f um (%.3f : 1), core %.3f x %.3f um (%.1f um2)" \
+    [um [$die dx]] [um [$die dy]] $aspect [um [$core dx]] [um [$core dy]] $core_area]
+puts [format "  starting utilization %.2f%% (%d cells of the synthesized netlist; %.0f%% at freeze), placed %.2f%%" \
+    [expr {100 * $start}] $synth_cells [expr {100 * $target_utilization}] [expr {100 * $placed_area / $core_area}]]
 expect {abs($aspect - $target_aspect) <= 0.01 * $target_aspect} [format "outline %.3f : 1" $aspect]
 
 # Macros: columns of three, flush north, in data-flow order, facing pairs

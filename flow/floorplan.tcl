@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, macros by data flow
+# Floorplan: the frozen outline, macros by data flow
 source [file join [file dirname [info script]] common.tcl]
 
 csip_read_lefs
@@ -7,9 +7,30 @@ read_verilog [csip_env CSIP_NETLIST]
 link_design csip
 csip_read_sdc [csip_env CSIP_SDC]
 
-# Synthesized area
+# Outline from the settings, with the core on the site and row grid
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+set margin $csip(core_margin)
+set core_width $csip(core_width)
+set core_height $csip(core_height)
+set die_width $csip(die_width)
+set die_height $csip(die_height)
+if {[to_dbu $core_width] % [to_dbu $csip(site_width)] || [to_dbu $core_height] % [to_dbu $csip(row_height)]} {
+    csip_fail "core $core_width x $core_height um is off the $csip(site_width) um site and $csip(row_height) um row grid"
+}
+if {[to_dbu $die_width] != [to_dbu $core_width] + 2 * [to_dbu $margin] ||
+    [to_dbu $die_height] != [to_dbu $core_height] + 2 * [to_dbu $margin]} {
+    csip_fail "die $die_width x $die_height um is not the core with a $margin um margin"
+}
+initialize_floorplan -site $csip(site) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $csip_platform/openRoad/make_tracks.tcl
+
+# Utilization of this netlist in the frozen core, against 56% at freeze
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,28 +42,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# Die at the outline's aspect, core inset by the margin:
-# (aspect h - 2m)(h - 2m) = (cells + macros) / utilization
-set margin $csip(core_margin)
-set core_target [expr {($cell_area + $macro_area) / $csip(utilization)}]
-set a $csip(aspect)
-set b [expr {-2.0 * $margin * ($a + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {round(($die_height - 2.0 * $margin) / $csip(row_height))}]
-set core_height [expr {$rows * $csip(row_height)}]
-set sites [expr {round($core_target / $core_height / $csip(site_width))}]
-set core_width [expr {$sites * $csip(site_width)}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-initialize_floorplan -site $csip(site) \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $csip_platform/openRoad/make_tracks.tcl
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f : 1), utilization %.1f%%" \
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um (%.3f : 1), starting utilization %.1f%% (target %.0f%% at freeze)" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height \
-    [expr {$die_width / $die_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {$die_width / $die_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {100.0 * $csip(utilization)}]]
 
 # Macros in data-flow order: transpose, history, then each lane's weights
 set order {}

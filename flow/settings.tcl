@@ -1,12 +1,17 @@
 # csip floorplan, grid and scan settings
 
-# Outline
+# Outline, frozen with the RTL: 56% starting utilization of the frozen
+# netlist at 1.4 : 1. The core is 5,012 sites by 712 rows.
 set csip(utilization) 0.56
 set csip(aspect) 1.4
-set csip(core_margin) 2.16
 set csip(site) asap7sc7p5t
 set csip(row_height) 0.27
 set csip(site_width) 0.054
+set csip(core_margin) 2.16
+set csip(core_width) 270.648
+set csip(core_height) 192.24
+set csip(die_width) 274.968
+set csip(die_height) 196.56
 
 # Macros
 set csip(macro_master) fakeram_256x64

@@ -194,6 +194,12 @@ if [ $layout -eq 1 ]; then
         MOVE_DOWN=0.96 $openroad_run tests/checks/move_macro.tcl
     check_case floorplan_moved_macro bad '^  FAIL column 0 is 0.960 um below the core top' \
         env $floorplan_env CHECK_DB="$inputs/placed_moved.odb" $openroad_run flow/check_floorplan.tcl
+
+    # One row taller than the frozen die
+    make_input grow_die env GROW_DB_IN="$layout_dir/placed.odb" GROW_DB_OUT="$inputs/placed_tall.odb" \
+        GROW_NORTH=0.27 $openroad_run tests/checks/grow_die.tcl
+    check_case floorplan_tall_die bad '^  FAIL die \(0.000 0.000 274.968 196.830\) differs from the frozen die' \
+        env $floorplan_env CHECK_DB="$inputs/placed_tall.odb" $openroad_run flow/check_floorplan.tcl
 fi
 
 if [ $misses -ne 0 ]; then
