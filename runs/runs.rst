@@ -177,3 +177,13 @@ before placement is an unplaced check with ideal clocks at SS.
      - 0 (router), 0 judged DRC
      - 13,904
      - signoff-s1
+   * - p4
+     - a9b15f2
+     - detailed placement of the RTL with shared registers; rtl check on its stitched database passes
+     - −0.9
+     - −0.9
+     - n/a
+     - n/a
+     - n/a
+     - 12,222 (synthesis)
+     - rtl-p4
