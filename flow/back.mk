@@ -71,7 +71,7 @@ check-slvt:
 
 # Planned placed instances and the tolerance held on them, as derived in
 # the specification's section Planned size
-PLANNED_CELLS ?= 108000
+PLANNED_CELLS ?= 109000
 PLANNED_CELLS_TOLERANCE_PERCENT ?= 10
 check-size:
 	@mkdir -p $(OWN)
