@@ -18,7 +18,7 @@ GRT_SETUP_FLOOR ?= -50
     check-clock-slew check-scan check-cells-final
 
 cts: place
-	$(call openroad_stage,cts,cts.tcl,$(BACK_PLACED),$(CSIP_BUILD)/4_cts.odb,$(CSIP_SDC),$(BACK_ENV))
+	$(call openroad_stage,cts,cts.tcl,$(BACK_PLACED),$(CSIP_BUILD)/4_cts.odb,$(CSIP_SDC) flow/cts_regions.tcl,$(BACK_ENV))
 	@grep -v '^sram' $(REPORTS)/cts.txt
 
 route: cts

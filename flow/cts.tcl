@@ -26,6 +26,17 @@ proc back_parasitics {} {
         -clock M4-$::csip(max_routing_layer)
 }
 
+# Global routes for parasitics only, with the layers and adjustments of
+# the routing stage, which routes the design again. Pin access is left to
+# that stage (five minutes here, for little change in the parasitics).
+proc back_global_route {} {
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.30
+    set_global_routing_layer_adjustment M4-M7 0.15
+    global_route -congestion_iterations 100 -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 # Arrival of a rising clock at a pin, midway between early and late, in ps
 proc back_arrival {pin corner} {
     get_property $pin arrival_max_rise
@@ -94,18 +105,128 @@ foreach inst [csip_macros] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
-# Register tree, LVT buffers as the flops
+# Root buffer at each clock port
+# The SDC drives the ports from a BUFx2, which gave 174 ps of slew at the
+# first tree buffer in run s1, so the port now sees one short net. The
+# builder skips a net driven by a master of its own list (CTS-0105), so
+# the root is a size that the list leaves out.
+set root_master BUFx24_ASAP7_75t_L
+set clock_roots {}
+foreach clock {clk pclk} {
+    set port [$block findBTerm $clock]
+    lassign [back_location $port] port_x port_y
+    set core [$block getCoreArea]
+    set root_y [expr {max($port_y, double([$core yMin]) / $dbu + 1.0)}]
+    set root [sta::sta_to_db_inst [insert_buffer -net [[$port getNet] getName] -buffer_cell $root_master \
+        -location [list $port_x $root_y] -buffer_name ${clock}_root -net_name ${clock}_root]]
+    dict set clock_roots $clock [[$root findITerm Y] getNet]
+}
+set sram_clocks [lmap entry $sram_clocks {
+    lassign $entry inst source_name
+    if {$source_name in {clk pclk}} {
+        set source_name [[dict get $clock_roots $source_name] getName]
+    }
+    list $inst $source_name
+}]
+
+# Regional clock gates
+# A gate whose registers spread over the die gives a tree whose leaves
+# differ by up to 70 ps (the delay DFT's, 3,338 registers over 190 um).
+# Each such gate is copied once for every region of about region_size um
+# and each copy drives the registers of its region. The copies share the
+# enable and test enable, so the logic is that of the one gate.
+source [file join [file dirname [info script]] cts_regions.tcl]
+set region_size 50.0
+set region_least 60
+set regions 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set groups [region_groups [region_sinks $output] $region_size $region_least]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    set inputs [region_inputs $gate]
+    region_place $gate {*}[region_centre [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        lassign [region_driver [$gate getMaster] "[$gate getName]_region_[incr index]" $inputs GCLK] copy net
+        region_place $copy {*}[region_centre $group]
+        region_move $group $net
+    }
+    incr regions [llength $groups]
+    puts "Clock gate [$gate getName]: [llength $groups] regions of [lmap group $groups {llength $group}] registers"
+}
+
+# Regional buffers for the ungated registers
+# The registers right on the clock root get the same split, each region
+# behind a buffer of its own.
+set region_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach clock {clk pclk} {
+    set root [dict get $clock_roots $clock]
+    set registers {}
+    foreach sink [region_sinks $root] {
+        set master [[[lindex $sink 0] getInst] getMaster]
+        if {[string match SDF* [$master getName]] || [string match *DFF* [$master getName]]} {
+            lappend registers $sink
+        }
+    }
+    if {![llength $registers]} {
+        continue
+    }
+    set groups [region_groups $registers $region_size $region_least]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    set index 0
+    foreach group $groups {
+        lassign [region_driver $region_master "${clock}_region_[incr index]" [list A $root] Y] buffer net
+        region_place $buffer {*}[region_centre $group]
+        region_move $group $net
+    }
+    incr regions [llength $groups]
+    puts "Ungated $clock registers: [llength $groups] regions of [lmap group $groups {llength $group}] registers"
+}
+
+# Gate drive
+# A gate with a subtree of its own drives the subtree's root buffer, and
+# ICGx1 took about 60 ps there at SS. Such gates get the x4 SLVT size
+# before the builder sizes the tree against their input pins.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gates_sized 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL" || [llength [region_sinks $output]] < 20} {
+        continue
+    }
+    $gate swapMaster $gate_master
+    incr gates_sized
+}
+puts "Clock gates sized up: $gates_sized"
+csip_connect_supplies
+detailed_placement
+
+# Register tree, SLVT buffers
+# SLVT buffers take about a seventh less delay a stage than LVT at SS; the
+# tree holds about a hundredth of the cells, well inside the SLVT share.
 # With two corners loaded the builder finds no master for its dummy loads
 # (CTS-0118), so it balances without them.
 repair_clock_inverters
 clock_tree_synthesis \
-    -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
     -repair_clock_nets \
-    -balance_levels \
     -dont_use_dummy_load
 
 # Registers left on a trunk net
@@ -166,6 +287,93 @@ puts "Registers moved off trunk nets: $trunk_sinks"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf balance
+# The builder balances the branches of different gates only coarsely, so
+# leaf nets that are each tight within a few ps differed by up to 140 ps
+# in their means. Every leaf net whose registers arrive more than
+# leaf_tolerance ps before the latest leaf of its clock gets delay buffers
+# ahead of its driver, about 22 ps each at SS, as many as fit below the
+# latest mean less half the tolerance. A buffer placed after the tree
+# needs no rebuild of it, and rounded down it never sets a new latest.
+
+# Leaf nets of a clock: driver, clock input pin of the driver, mean arrival
+proc back_leaves {clock corner} {
+    set block [ord::get_db_block]
+    set sums {}
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        dict lappend sums [$net getName] [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    set leaves {}
+    dict for {name arrivals} $sums {
+        set net [$block findNet $name]
+        set driver [back_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lappend leaves [list $inst $input $mean [llength $arrivals]]
+    }
+    return $leaves
+}
+
+set leaf_tolerance 10.0
+set delay_master BUFx2_ASAP7_75t_L
+set delay_step 22.0
+set delay_buffers 0
+foreach clock {clk pclk} {
+    for {set round 1} {$round <= 4} {incr round} {
+        sta::worst_slack_cmd max
+        set leaves [back_leaves $clock ss]
+        set means [lmap leaf $leaves {lindex $leaf 2}]
+        set latest [tcl::mathfunc::max {*}$means]
+        puts [format "Leaf balance %s round %d: %d leaves, means %.1f to %.1f ps" \
+            $clock $round [llength $leaves] [tcl::mathfunc::min {*}$means] $latest]
+        set added 0
+        foreach leaf $leaves {
+            lassign $leaf inst input mean count
+            set stages [expr {int(($latest - $leaf_tolerance / 2 - $mean) / $delay_step)}]
+            if {$latest - $mean <= $leaf_tolerance || $stages < 1} {
+                continue
+            }
+            lassign [back_location $inst] x y
+            set pin "[$inst getName]/[[$input getMTerm] getName]"
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set net [[$input getNet] getName]
+                insert_buffer -net $net -load_pins [list [get_pins $pin]] -buffer_cell $delay_master \
+                    -location [list $x $y] -buffer_name "leaf_delay_$delay_buffers" \
+                    -net_name "leaf_delay_$delay_buffers"
+                incr delay_buffers
+                incr added
+            }
+        }
+        estimate_parasitics -placement
+        if {!$added} {
+            break
+        }
+    }
+}
+puts "Leaf balance: $delay_buffers delay buffers"
+
 # SRAM branch
 # Each macro pin gets a chain of its own from a trunk buffer at the top
 # of its tree, ending in a strong leaf a few um from the pin. The chain's
@@ -173,7 +381,10 @@ estimate_parasitics -placement
 # clears the macro's 50 ps input hold at FF without hold buffers.
 lassign [::clock_arrival::measure clk] name register_pins means
 set register_mean [sta::time_sta_ui [dict get $means ss]]
-set target [expr {$register_mean - 30.0}]
+# The lead is aimed a little under the middle of the 10 to 50 ps window at
+# SS, because the chains gain about 10 ps more lead at FF (trial c4).
+set sram_lead 27.0
+set target [expr {$register_mean - $sram_lead}]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set stage_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
@@ -297,33 +508,43 @@ foreach entry $sram_clocks {
 csip_connect_supplies
 estimate_parasitics -placement
 
-# Corrections: a chain whose pin misses the target by more than half a
-# stage gets the stages that the miss is worth, for at most three rounds.
-for {set round 1} {$round <= 3} {incr round} {
-    sta::worst_slack_cmd max
+# Corrections on global-route parasitics
+# Routing moved the placement-based arrivals by up to 35 ps in run s1, so
+# each round routes the design globally and measures there. A chain whose
+# pin misses the target by more than half a stage gets the stages that the
+# miss is worth; the routes of changed nets are then redone incrementally.
+back_global_route
+for {set round 1} {$round <= 4} {incr round} {
+    lassign [::clock_arrival::measure clk] name register_pins means
+    set target [expr {[sta::time_sta_ui [dict get $means ss]] - $sram_lead}]
     set corrected {}
-    set changed 0
+    set changes {}
     foreach branch $branches {
         lassign $branch inst leaf tap stages chain from to
         set miss [expr {[back_arrival [back_pin [$inst findITerm clk]] ss] - $target}]
         set change [expr {abs($miss) > 16.0 ? -round($miss / 32.0) : 0}]
         set change [expr {max($change, 1 - $stages)}]
+        lappend changes $change
+        puts [format "SRAM branch %s: round %d, %+.1f ps off the target on global routes, %d stages from %s" \
+            [$inst getName] $round $miss $stages [$tap getName]]
+    }
+    if {![llength [lsearch -all -not $changes 0]]} {
+        break
+    }
+    global_route -start_incremental
+    foreach branch $branches change $changes {
+        lassign $branch inst leaf tap stages chain from to
         if {$change} {
             back_remove_chain $chain $leaf
             incr stages $change
             set chain [back_build_chain [string map {_leaf {}} [$leaf getName]] $tap $stages $from $to $stage_master $leaf]
-            incr changed
         }
         lappend corrected [list $inst $leaf $tap $stages $chain $from $to]
-        puts [format "SRAM branch %s: round %d, %+.1f ps off the target, %d stages from %s" \
-            [$inst getName] $round $miss $stages [$tap getName]]
     }
     set branches $corrected
     csip_connect_supplies
-    estimate_parasitics -placement
-    if {!$changed} {
-        break
-    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
 }
 set branches [lmap branch $branches {lindex $branch 0}]
 
@@ -362,42 +583,62 @@ csip_check_supplies
 estimate_parasitics -placement
 
 # Report
-sta::worst_slack_cmd max
-lassign [::clock_arrival::measure clk] name register_pins means
-set lines {}
-foreach corner {ss ff} {
-    set register_mean [sta::time_sta_ui [dict get $means $corner]]
-    foreach inst $branches {
-        set pin [back_pin [$inst findITerm clk]]
-        lappend lines [format "sram %-44s %s arrival %6.1f ps (register mean %6.1f, lead %5.1f) slew %5.1f ps" \
-            [$inst getName] $corner [back_arrival $pin $corner] $register_mean \
-            [expr {$register_mean - [back_arrival $pin $corner]}] \
-            [get_property $pin slew_max]]
-    }
-}
-foreach clock {clk pclk} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    foreach corner {ss ff} {
-        set arrivals {}
-        dict for {pin corners} $pins {
-            lappend arrivals [sta::time_sta_ui [dict get $corners $corner]]
+# The figures stand on placement parasitics (prefix "cts:"), and on global
+# routes (prefix "cts: grt"), which the SRAM lines use too.
+proc back_figures {prefix} {
+    set lines {}
+    foreach clock {clk pclk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        foreach corner {ss ff} {
+            set arrivals {}
+            dict for {pin corners} $pins {
+                lappend arrivals [sta::time_sta_ui [dict get $corners $corner]]
+            }
+            set low [tcl::mathfunc::min {*}$arrivals]
+            set high [tcl::mathfunc::max {*}$arrivals]
+            lappend lines [format "%s %s %s insertion mean %.1f ps, %.1f to %.1f ps at %d registers, spread %.1f ps" \
+                $prefix $clock $corner [sta::time_sta_ui [dict get $means $corner]] $low $high \
+                [llength $arrivals] [expr {$high - $low}]]
         }
-        lappend lines [format "cts: %s %s insertion mean %.1f ps, %.1f to %.1f ps at %d registers" $clock $corner \
-            [sta::time_sta_ui [dict get $means $corner]] [tcl::mathfunc::min {*}$arrivals] \
-            [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
     }
+    foreach corner {ss ff} {
+        lappend lines [format "%s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $prefix $corner \
+            {*}[back_slacks $corner]]
+    }
+    return $lines
 }
-foreach corner {ss ff} {
-    lappend lines [format "cts: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
-        {*}[back_slacks $corner]]
+
+proc back_sram_lines {branches} {
+    lassign [::clock_arrival::measure clk] name register_pins means
+    set lines {}
+    foreach corner {ss ff} {
+        set register_mean [sta::time_sta_ui [dict get $means $corner]]
+        foreach inst $branches {
+            set pin [back_pin [$inst findITerm clk]]
+            set arrival [back_arrival $pin $corner]
+            lappend lines [format "sram %-44s %s arrival %6.1f ps (register mean %6.1f, lead %5.1f) slew %5.1f ps" \
+                [$inst getName] $corner $arrival $register_mean [expr {$register_mean - $arrival}] \
+                [get_property $pin slew_max]]
+        }
+    }
+    return $lines
 }
-lappend lines "cts: $hold_buffers hold buffers, [llength $branches] SRAM branches, $trunk_sinks registers moved off trunk nets, [llength [$block getInsts]] instances"
-puts [join $lines \n]
-set channel [open $reports/cts.txt w]
-puts $channel [join $lines \n]
-close $channel
+
+sta::worst_slack_cmd max
+set lines [back_figures cts:]
+lappend lines "cts: $hold_buffers hold buffers, [llength $branches] SRAM branches, $trunk_sinks registers moved off trunk nets, $regions regional gates and buffers, [llength [$block getInsts]] instances"
 report_clock_skew > $reports/cts_skew.rpt
 report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/cts_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/cts_hold.rpt
 
 csip_write [csip_env CSIP_DB_OUT]
+
+# Figures on global routes, after the database is written
+back_global_route
+set lines [concat [back_sram_lines $branches] $lines [back_figures "cts: grt"]]
+puts [join $lines \n]
+set channel [open $reports/cts.txt w]
+puts $channel [join $lines \n]
+close $channel
+report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/cts_grt_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/cts_grt_hold.rpt
