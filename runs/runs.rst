@@ -187,3 +187,13 @@ before placement is an unplaced check with ideal clocks at SS.
      - n/a
      - 12,222 (synthesis)
      - rtl-p4
+   * - c4
+     - fbc624e
+     - tree with regional gates, SLVT buffers, leaf balance and SRAM chains on global routes (global-route parasitics)
+     - −41.6
+     - −5,085
+     - −2.0 (FF)
+     - n/a
+     - n/a
+     - see record
+     - cts-c4
