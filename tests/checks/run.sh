@@ -104,6 +104,14 @@ done
 check_case cells good '^PASS$' tclsh flow/cells/check_cells.tcl "$inputs/cells_good.v" "$kit" "$out/cells_good.txt"
 check_case cells_unapproved bad '^FAIL$' tclsh flow/cells/check_cells.tcl "$inputs/cells_bad.v" "$kit" "$out/cells_bad.txt"
 
+# Compliance report of the hand-off: every netlist must be there and clean
+check_case compliance good '^PASS$' tclsh flow/handoff_cells.tcl "$kit" "$out/compliance_good.txt" "$out/compliance_good" \
+    synthesis="$inputs/cells_good.v" routed="$inputs/cells_good.v"
+check_case compliance_unapproved bad '^FAIL$' tclsh flow/handoff_cells.tcl "$kit" "$out/compliance_bad.txt" "$out/compliance_bad" \
+    synthesis="$inputs/cells_good.v" routed="$inputs/cells_bad.v"
+check_case compliance_missing bad '^FAIL$' tclsh flow/handoff_cells.tcl "$kit" "$out/compliance_missing.txt" "$out/compliance_missing" \
+    synthesis="$inputs/cells_good.v" routed="$inputs/no_such_netlist.v"
+
 # SLVT share and placed size, both counting without the kit's physical-only cells
 check_case slvt good '^CHECK PASS: slvt share' python3 flow/checks/slvt_share.py "$inputs/slvt_good.v" "$kit" 28
 check_case slvt_fill good '^CHECK PASS: slvt share' python3 flow/checks/slvt_share.py "$inputs/slvt_fill_good.v" "$kit" 28
