@@ -617,14 +617,26 @@ and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The static 
 within 3% per rail with each SRAM counted at 3 mW, 72 mW for the 24 macros. Sign-off read 1.14%
 (8.0 mV) on VDD and 1.06% on VSS in run s1 with the strap pitches of the floorplan description.
 
-The ``clk`` tree is built at SS to the clock slew limit of 60 ps. Each SRAM clock pin is 25 fF,
-so the macros get a branch of their own with a strong leaf buffer a few um from each pin, arriving
-about 30 ps before the register leaves. That clears the SRAMs' 50 ps input hold at FF without
-hold buffers and gives their read paths 30 ps more. The flow's own checks hold each SRAM clock
-pin to 60 ps of slew and to 10 to 50 ps ahead of the register mean, and the ``clk`` skew at the
-registers to 58 ps (5% of the period). Port registers stay near the tree's mean arrival, as the
-port skew check requires. The run records give the tree's measured arrivals and spread. In run s1
-the ``clk`` skew (73.8 ps at SS) and eight SRAM clock pins at SS missed these limits.
+The ``clk`` tree is built at SS to the clock slew limit of 60 ps. A BUFx24 stands at each clock
+pin, so that the port's driver sees one short net. Every clock gate whose registers spread over
+more than about 50 um is copied once for each region of its registers, and the ungated registers
+are split into regions behind buffers of their own. Gates with a subtree are x4 SLVT cells and
+the tree buffers are SLVT, which takes about a seventh off each stage at SS. The builder does not
+balance the branches of different gates against each other, so after the tree every leaf net that
+arrives early gets BUFx2 delay stages ahead of its driver, up to the latest leaf of the clock.
+
+Each SRAM clock pin is 25 fF, so the macros get a branch of their own with a strong leaf buffer a
+few um from each pin, arriving about 30 ps before the register leaves. The branch lengths are set
+on global-route parasitics, since placement parasitics moved them by up to 35 ps. That clears the
+SRAMs' 50 ps input hold at FF without hold buffers and gives their read paths 30 ps more.
+
+The flow's own checks hold each SRAM clock pin to 60 ps of slew and to 10 to 50 ps ahead of the
+register mean, the ``clk`` skew at the registers to 58 ps (5% of the period) and the insertion to
+400 ps. With 5% OCV the insertion costs up to 20 ps on each side of a path that shares little of
+the tree. Port registers stay near the tree's mean arrival, as the port skew check requires. The
+run records give the tree's measured arrivals and spread. In run s1, whose tree had no regions and
+no leaf balance, the ``clk`` skew (73.8 ps at SS) and eight SRAM clock pins at SS missed these
+limits.
 
 Unit interfaces
 ---------------
