@@ -34,7 +34,7 @@ final: route
 	@cat $(REPORTS)/routed/final.txt
 
 eco: final
-	@$(STAGE) $(STAMPS)/eco.stamp $(LOGS)/eco.log flow/eco.tcl flow/final.tcl $(FLOW_COMMON) $(KIT_STAMP) \
+	@$(STAGE) $(STAMPS)/eco.stamp $(LOGS)/eco.log flow/eco.tcl flow/eco_clock.tcl flow/final.tcl $(FLOW_COMMON) $(KIT_STAMP) \
 	    $(BACK_ROUTED)/6_final.odb $(BACK_ROUTED)/6_final.spef $(CSIP_SDC) -- $(call BACK_OUTPUTS,$(CSIP_BUILD)) -- \
 	    bash -c 'env $(BACK_ENV) CSIP_DB_IN=$(BACK_ROUTED)/6_final.odb CSIP_SPEF=$(BACK_ROUTED)/6_final.spef \
 	        CSIP_DB_OUT=$(CSIP_BUILD)/6_eco.odb $(OPENROAD_RUN) flow/eco.tcl && \

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database: setup, hold and slew misses left
 # after extraction, repaired and rerouted in place
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 proc back_slacks {corner} {
     set scene [sta::find_scene $corner]
@@ -134,6 +135,29 @@ foreach bterm [$block getBTerms] {
 }
 lappend lines "eco: $removed scan output tie-offs removed"
 
+# Clock balance on the extracted tree
+# The tree stage balanced its leaves on placement and global-route
+# parasitics, and extraction still set the clk registers 67.1 ps apart at
+# SS in run f1's routed database, with one SRAM clock pin 9.1 ps ahead of
+# the register mean. Each leaf whose earliest register is more than
+# eco_skew_target ps ahead of the latest gets BUFx2 delay stages (about
+# eco_delay_step ps each) ahead of its driver, and each SRAM pin less than
+# eco_sram_lead ps ahead gets SLVT buffers in its chain.
+set eco_skew_target 48.0
+set eco_delay_step 20.0
+set eco_sram_lead 16.0
+lassign [eco_early_leaves clk ss $eco_skew_target $eco_delay_step] latest early_leaves
+lassign [eco_sram_leads ss] sram_mean sram_leads
+set late_srams 0
+foreach entry $sram_leads {
+    if {[lindex $entry 2] < $eco_sram_lead} {
+        incr late_srams
+    }
+}
+lappend lines [format "eco start: latest clk register %.1f ps, %d leaves with a register over %.0f ps earlier" \
+    $latest [llength $early_leaves] $eco_skew_target]
+lappend lines "eco start: $late_srams SRAM clock pins less than $eco_sram_lead ps ahead of the register mean"
+
 lassign [back_slacks ss] setup_wns
 lassign [back_slacks ff] - - ff_hold_wns
 lassign [back_slacks ss] - - ss_hold_wns
@@ -163,13 +187,18 @@ lappend lines "eco start: $unbuffered ports without their own buffer"
 set eco_setup_margin 10
 set eco_hold_margin 12
 if {$setup_wns >= $eco_setup_margin && $ff_hold_wns >= $eco_hold_margin && $ss_hold_wns >= $eco_hold_margin \
-        && [back_electrical] == 0 && $unbuffered == 0} {
+        && [back_electrical] == 0 && $unbuffered == 0 && ![llength $early_leaves] && !$late_srams} {
     lappend lines "eco: nothing to repair"
 } else {
     # Repair with the extracted parasitics, then place the new cells
     remove_fillers
     set before [back_snapshot $block]
     global_route -start_incremental
+    set clock_delays [eco_delay_leaves $early_leaves BUFx2_ASAP7_75t_L]
+    lassign [eco_sram_leads ss] sram_mean sram_leads
+    set sram_swaps [eco_sram_speed_up $sram_leads $sram_mean ss $eco_sram_lead]
+    lappend lines "eco: $clock_delays clock delay buffers at [llength $early_leaves] leaves"
+    lappend lines "eco: $sram_swaps SRAM clock chain buffers made SLVT"
     if {$unbuffered} {
         buffer_ports -inputs -outputs
     }
