@@ -6,15 +6,16 @@ fakeram_256x64 macros inside. It takes snapshots from the channel estimator on i
 gives predicted coefficients to the report encoder on its east edge, and has its register file,
 clocks, resets and scan ports on its south edge. The specification derives the outline (section
 Floorplan, power and clock tree), and the interface specification gives the behaviour at every
-port. Every figure on this page comes from run s1 of the runs table, the ``make signoff`` of the
-frozen RTL from a clean checkout, unless it names another run.
+port. Every figure on this page comes from run f1 of the runs table, the closing ``make signoff``
+of commit 4f9ef84 from a clean checkout, unless it names another run.
 
 Outline and pins
 ----------------
 
 Signal pins sit on the die edge, each a 0.084 um by 0.024 um shape. The pin placer orders the pins
 of a group by the placed cells, so the order and the exact positions along an edge come from the
-LEF of each build. The spans below are those of run s1.
+LEF of each build (``csip_pins.tsv`` in the hand-off folder lists them). The spans below are those
+of run f1.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ LEF of each build. The spans below are those of run s1.
      - ``snap_data[63:0]`` in
      - 64
      - M4
-     - 18.59 to 36.73
+     - 15.42 to 33.56
    * - west
      - ``snap_valid``, ``snap_last`` in, ``snap_ready`` out
      - 3
@@ -38,7 +39,7 @@ LEF of each build. The spans below are those of run s1.
      - ``coef_data[63:0]`` out
      - 64
      - M4
-     - 8.51 to 61.50
+     - 3.32 to 61.50
    * - east
      - ``coef_valid``, ``coef_last`` out, ``coef_ready`` in
      - 3
@@ -54,26 +55,30 @@ LEF of each build. The spans below are those of run s1.
        ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``
      - 54
      - M5
-     - 91.74 to 136.09
+     - 91.74 to 136.38
    * - south
      - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - 34
      - M5
-     - 134.94 to 183.04
+     - 134.94 to 153.08
    * - south
      - ``pclk``, ``presetn``, ``rst_n``
      - 3
      - M5
-     - 137.53 to 179.87
+     - 135.52 to 166.91
    * - south
      - ``scan_out[15:0]``
      - 16
      - M5
-     - 166.33 to 170.65
+     - 124.28 to 128.60
 
 The west and east pins lie beside the logic band under the macros, and the south pins in the
-middle third of the edge. The abstract blocks every layer from M1 to M9 over the block, so the
-chip routes nothing across it. Signals inside use M2 to M7, and M8 and M9 carry only supply.
+middle third of the edge. Signals inside use M2 to M7, and M8 and M9 carry only supply.
+
+The abstract obstructs every layer from M1 to M9 over the full width of the block, from the south
+edge up to the highest shape inside it. In run f1 that is y = 195.143 um, so the top 1.417 um
+of the outline is left open. The block has nothing there, so the chip can route through the strip
+as through any free area. Everywhere else the chip routes nothing across the block.
 
 Supply
 ------
@@ -94,16 +99,16 @@ The supply pins are the block's vertical M9 straps, 1.6 um wide and running from
      - 13
      - 7.56 + 21.6·k, k = 0 to 12 (7.56 to 266.76)
 
-The chip grid must connect to every strap. The LEF abstract of run s1 carries only the eastmost
-strap of each net (VDD at x = 269.16 to 270.76 um, VSS at 265.96 to 267.56 um), because the
-abstract writer keeps one shape a supply pin. The DEF and the database carry all 26.
+The LEF abstract, the DEF and the database carry all 26 straps. The chip grid must connect to
+every strap.
 
 The specification limits the static drop to 3% per rail, with each SRAM counted at 3 mW. In a
 hierarchy the drops of the levels add, so the 3% is shared between the chip grid and the block.
-Sign-off's IR check of run s1 fed every M9 strap at 0.7 V and read a worst drop of 8.0 mV (1.14%)
-on VDD and 1.06% on VSS, at the 150.4 mW of the bench's workload. That leaves the chip 13.0 mV
-(1.86%) on VDD and 1.94% on VSS from its supply to the straps. The block's figure rests on the
-typical-only SRAM model (see Timing views) and on the workload's activity.
+Run f1 keeps the grid of run s1, whose sign-off IR check fed every M9 strap at 0.7 V and read a
+worst drop of 8.0 mV (1.14%) on VDD and 1.06% on VSS, at the 150.4 mW of the bench's workload.
+That leaves the chip 13.0 mV (1.86%) on VDD and 1.94% on VSS from its supply to the straps. The
+block's figure rests on the typical-only SRAM model (see Timing views) and on the workload's
+activity.
 
 Clocks and resets
 -----------------
@@ -114,15 +119,15 @@ Clocks and resets
    * - port
      - functional mode
      - scan shift
-     - insertion to the registers (mean at SS, TT, FF, run s1)
+     - insertion to the registers (mean at SS and FF, run f1)
    * - ``clk``
      - 860.16 MHz (1,162.57 ps)
      - 100 MHz
-     - 389.2, 287.0 and 231.6 ps
+     - 361.0 and 241.6 ps
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz
-     - 131.9, 96.4 and 76.9 ps
+     - 130.4 and 82.7 ps
    * - ``rst_n``
      - main-domain reset, active low, asynchronous
      -
@@ -134,8 +139,9 @@ Clocks and resets
 
 The block generates no clock and needs no phase relation between ``clk`` and ``pclk``. The port
 budgets count from the mean insertion above, so the chip balances its own clock to that point.
-The block was timed with a BUFx2_ASAP7_75t_R driving every input, clocks included, which gives
-``clk`` 174 ps of slew at the first buffer of the tree. A stronger clock driver only helps.
+The block was timed with a BUFx2_ASAP7_75t_R driving every input, clocks included. Each clock
+port drives only a BUFx24 root buffer placed just inside the core edge, so the chip's clock
+driver sees one short net, and a stronger driver only helps.
 
 Each reset is synchronized inside the block on its own clock, so the chip may assert and release
 it at any time. Each must stay low for at least 50 ns, in any order and overlap (interface
@@ -184,8 +190,8 @@ is 0 everywhere, so the block closes hold against data that changes right at the
      - 5.0 ns
 
 The channel estimator and the report encoder sit close to the block, which is why the budgets
-apply in both directions of each interface. The registers on port paths sat within 32.8 ps of the
-mean clock arrival in run s1 (sign-off's port skew figure).
+apply in both directions of each interface. The registers on port paths sat within 32.8 ps of
+the mean clock arrival in run s1 (sign-off's port skew figure).
 
 Timing views
 ------------
@@ -211,11 +217,14 @@ arc. The conditions are those of the kit's Liberty headers.
      - FF, 0.77 V, 0 C
      - hold
 
-Each model holds setup and hold at every input (``apb_pprot`` is not used and has none), setup
-alone at ``rst_n`` and ``presetn``, clock to output at every output, and the insertion of both
-clock trees. The flow leaves ``scan_en`` free when it writes them, so the scan ports have arcs on
-the functional clocks too. The models have no scan shift mode, which the chip times on the
-netlist with the shift constraints and the parasitics.
+Each model holds setup and hold at every input that reaches a register, setup alone at ``rst_n``
+and ``presetn``, clock to output at every output driven by a register, and the insertion of both
+clock trees. In run f1 that is 106 setup, 104 hold, 103 clock-to-output and 4 clock-tree arcs in
+each model. The 33 inputs that reach no cell (``apb_pprot``, ``apb_pstrb[3:1]`` and
+``apb_pwdata[31:5]``) and the 14 outputs driven by tie cells (``coef_data[47:41]``,
+``apb_prdata[8]`` and ``apb_prdata[15:10]``) have no arcs. ``scan_en`` is held at 0, so it is
+untimed in the models. They have no scan shift mode, which the chip times on the netlist with the
+shift constraints and the parasitics.
 
 The SRAM macro has a single typical view (0.7 V, 25 C), and the block uses it at every corner
 with a derate of 10% both ways (``set_timing_derate`` 0.90 early and 1.10 late on the macro).
@@ -225,38 +234,59 @@ paths that start or end at a macro, the SRAM hold margins, the power and the IR 
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database into ``build/csip/handoff``.
+``make handoff`` writes the views from the final database into ``build/csip/handoff``. In run f1
+the folder held these 20 files and the manifest.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - content
-   * - GDS
+   * - layout
+     - ``csip.gds``
      - The routed block, streamed with the kit's cell layouts. The kit has no layout for
        fakeram_256x64, so its cells are left empty in the stream.
    * - database and DEF
-     - The routed OpenROAD database and its DEF, with every supply strap.
+     - ``csip.odb``, ``csip.def``
+     - The routed OpenROAD database after the ECO, with fill and taps, and its DEF with every
+       supply strap.
    * - netlists
-     - The final netlist with the physical-only cells (fill, taps, end caps) and without them.
+     - ``csip.v``, ``csip_physical.v``
+     - The final netlist without the physical-only cells (fill, decap, taps, end caps) and with
+       them.
    * - parasitics
-     - SPEF for each sign-off corner: SS with maximum RC, TT, and FF with minimum RC.
+     - ``csip_ss.spef``, ``csip_tt.spef``, ``csip_ff.spef``
+     - One extraction of the final layout under three names (see below).
    * - abstract
-     - ``csip.lef``: outline, pins and supply pins, with every layer blocked over the block.
+     - ``csip.lef``, ``csip_pins.tsv``, ``csip_lef_check.txt``
+     - The outline, pins, supply straps and obstructions, the edge, layer and shape of every port
+       as the database has them, and the check of the one against the other.
    * - timing models
-     - ``csip_ss.lib``, ``csip_tt.lib`` and ``csip_ff.lib`` (see Timing views).
+     - ``csip_ss.lib``, ``csip_tt.lib``, ``csip_ff.lib``, ``csip_liberty_check.txt``
+     - The three models (see Timing views) and the check of the arcs and capacitance of every
+       port in each.
    * - constraints
+     - ``csip_func.sdc``, ``csip_shift.sdc``, ``csip_views.sdc``
      - The functional and scan shift SDC as the timing tool writes them on the final layout,
-       with the budgets resolved to numbers, so they stand alone.
+       with the budgets resolved to numbers, so they stand alone, and the functional SDC without
+       its driving cell, from which the models were made.
    * - cell list
-     - The cell-list setup script and the compliance report of each netlist.
+     - ``approved_cells.tcl``, ``cells_compliance.txt``
+     - The cell-list setup script and the compliance report of every netlist of the run.
    * - manifest
-     - A list of every file in the folder.
+     - ``MANIFEST.tsv``
+     - The size, SHA-256, run and commit of every other file, and what it holds.
 
-Run s1 predates part of this list. Its folder held the GDS, the database, the netlist without
-physical cells, one SPEF for every corner (the kit has one RC model), the LEF, the three Liberty
-models and copies of the two mode SDCs, which call the SDC procedures of the installed sign-off
-command and run only where it is installed.
+The kit has one RC rule set, so there is no separate maximum or minimum RC to extract. The
+parasitics are one extraction of the final layout, and the TT and FF files are copies of the SS
+file. The sign-off command times every corner with that extraction unscaled, and the chip should
+do the same.
+
+The SDC files are written by the timing tool, which drops every comment. The reason for each
+exception (the bounds on the reset inputs and on the crossings between ``clk`` and ``pclk``, and
+``scan_en`` held at 0 in the functional mode) stays in the project's own constraints, in
+``constraints/``.
 
 Cell list on the chip's flow
 ----------------------------
@@ -283,7 +313,7 @@ set, and takes the one output folder as its only argument.
      - the kit's cell LEF of each flavor, with the same cells removed and the physical-only cells
        (taps, fillers) kept
    * - ``approved_cells.txt``
-     - the approved cells, one a line (297 in run s1)
+     - the approved cells, one a line (297 in run f1)
    * - ``physical_cells.txt``
      - the physical-only cells (30)
    * - ``removed_cells.txt``
@@ -301,17 +331,52 @@ database against the same folder:
     CHECK_DESIGN=DESIGN.odb CHECK_KIT=OUTPUT_DIR CHECK_REPORT=REPORT openroad -exit -no_init flow/cells/check_cells.tcl
 
 It counts approved, physical-only and macro instances, lists every other cell with its first
-instances, and ends with PASS or FAIL (exit 1). In run s1 the synthesized netlist (101,789
-approved cells) passed, and so did the final database (108,983 approved, 589,413 physical-only,
-24 macros), which was checked by hand after the run.
+instances, and ends with PASS or FAIL (exit 1). ``make handoff`` runs it on every netlist of the
+run and writes one report, ``cells_compliance.txt``. In run f1 it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - approved cells
+     - physical-only cells
+     - macros
+     - other cells
+   * - synthesis
+     - 101,248
+     - 0
+     - 24
+     - 0
+   * - detailed placement
+     - 101,314
+     - 8,417
+     - 24
+     - 0
+   * - clock tree
+     - 107,984
+     - 8,417
+     - 24
+     - 0
+   * - routed, before the ECO
+     - 108,120
+     - 590,592
+     - 24
+     - 0
+   * - final, after the ECO
+     - 109,738
+     - 586,633
+     - 24
+     - 0
+
+Every netlist passed.
 
 Scan
 ----
 
 The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk`` (676 or 677 flops each in run
-s1) and chain 15 by ``pclk`` (84 flops). No chain mixes the clocks, because the approved cell
-list has no latch for a lockup stage, so the chip must not join a ``clk`` chain to the ``pclk``
-chain without a lockup of its own. Every chain enters at ``scan_in[i]`` and leaves at
+f1) and chain 15 by ``pclk`` (84 flops). No chain mixes the clocks, because the approved
+cell list has no latch for a lockup stage, so the chip must not join a ``clk`` chain to the
+``pclk`` chain without a lockup of its own. Every chain enters at ``scan_in[i]`` and leaves at
 ``scan_out[i]``. Each scan flop has only an inverting output, so the shift data inverts at every
 flop, and a chain with an odd number of flops gives its data out inverted. The stitching writes
 the length of each chain into its report (``build/csip/reports/scan_chains.txt``).
@@ -335,10 +400,10 @@ What the chip must provide
 Open items
 ----------
 
-The block is not signed off. The sign-off of run s1's database (run s2) ended open on the rtl
-check, which leaves 1,002 register next states of the final netlist unproved against the RTL,
-while equivalence against the synthesized netlist and the gate-level simulations pass. The
-flow's own limits on the ``clk`` tree (58 ps of skew, SRAM clocks 10 to 50 ps ahead) were missed
-in run s1, while sign-off's timing and clock checks passed. The block places 108,983 cells
-against the requirement's estimate of about 50,000, and the specification's plan is now 109,000
-(section Size and the lane count).
+The block is not signed off. The last complete sign-off, run s2 on the database of run s1, ended
+open on the rtl check, which the RTL with shared registers passes on its placed database (run
+p4). Run f1 rebuilt the block with that RTL and the clock tree of run c4, and its own checks of
+the clock tree, the SRAM clocks, the SLVT share, the placed size and the cell list passed. Its
+sign-off run had not given a verdict when these figures were taken, so the IR drop and the port
+skew above are still those of run s1. Only a run that ends with ``SIGNOFF PASS`` and passes the
+project's own checks signs the block off.
