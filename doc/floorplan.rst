@@ -3,16 +3,18 @@ Floorplan and power plan
 
 The csip block is a rectangle 1.4 wide to 1 tall. Its 24 fakeram_256x64 macros stand in eight
 columns of three along the north edge of the core, and the logic fills the channels between the
-columns and a band along the south edge. The figures on this page are those of run s1, built from
-the frozen RTL.
+columns and a band along the south edge. The figures on this page are those of run f1, the closing
+build from a clean checkout, unless they name another run.
 
 Outline
 -------
 
 The specification derives the outline from the frozen netlist (section Floorplan, power and clock
 tree): a die of 274.968 um × 196.56 um around a core of 270.648 um × 192.24 um, with a margin of
-2.16 um, at 56.0% starting utilization. The floorplan stage computes it from the outline settings
-of the flow and never grows it for the scan flops, taps and buffers that come later.
+2.16 um, at 56.0% starting utilization. The floorplan stage takes it from the outline settings
+of the flow and never grows it for the scan flops, taps and buffers that come later. The RTL of
+run f1, in which no two registers hold one value, synthesizes to 12,222.5 um² of cells, so the
+same outline starts at 55.9%.
 
 Macros
 ------
@@ -162,7 +164,7 @@ The macros block M1 to M4 only. Their supply pins are M4 rails across the whole 
 apart, and the core's M5 straps cross every macro and drop vias onto them. A column takes three
 VDD and three VSS straps. One M5 strap of the westmost column overlaps the end of the macro's rails
 by less than a cut, so it gets no via there, and the grid generator reports it (165 PDN-0110
-warnings at x = 18.792 um in run s1).
+warnings at x = 18.792 um in run f1).
 
 The specification limits the static drop to 3% per rail with each SRAM at 3 mW, which is 72 mW
 for the 24 macros. Sign-off's IR check of run s1, fed from every M9 strap, read 1.14% (8.0 mV) on
@@ -172,5 +174,5 @@ Taps
 ----
 
 Every row, including the short ones beside the macros, gets an end cap at each end and taps at
-most 25 um apart, inside the kit's rule of 30 um along each well. Run s1 has 7,292 end caps and
+most 25 um apart, inside the kit's rule of 30 um along each well. Run f1 has 7,292 end caps and
 1,125 taps.
