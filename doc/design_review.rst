@@ -84,8 +84,11 @@ First round
      - The plan's own estimate (67,000 cells at four lanes) points to ``LANES`` = 2, and the rule
        compared synthesized cells with placed instances.
      - medium
-     - A placed estimate for each allowed ``LANES``, from the first synthesis at four lanes.
-     - runs s1 and s2 (runs, First synthesis and the lane count)
+     - A placed estimate for each allowed ``LANES``, from the first synthesis at four lanes. The
+       specification plans 109,000 placed cells within 10%, derived from run s1 (section Planned
+       size).
+     - synthesis runs s1 and s2 (runs, First synthesis and the lane count). Run f1 placed
+       109,738 cells, inside the band (own placed-size check).
    * - R10
      - The floorplan did not fit: nine single-function columns and their channels need 250 um of a
        240 um core, and the stated core gave 57.8% rather than 56%.
@@ -98,15 +101,17 @@ First round
        flops, not 1,060), so a one-stage complex product and accumulate misses by about 100 ps.
      - medium
      - Multipliers in two stages, with the accumulate in its own stage.
-     - run p1 (runs, First placements): −17.0 ps placed at SS, within 5% of the period
+     - run f1: setup WNS +39.9 ps at SS in the flow's final timing (extracted, with OCV and
+       uncertainty)
    * - R12
      - SRAM clock pins (25 fF) break the 60 ps clock slew limit from ordinary leaves, and their
        50 ps input hold at FF needs 600 to 1,200 buffers without delay cells.
      - medium
      - The SRAMs get their own branch with a strong leaf near each pin, arriving about 30 ps
        before the register leaves.
-     - clock tree run c1 (runs, First clock tree): every SRAM clock pin 4 to 44 ps ahead of the
-       register mean at SS with a 29 ps slew; 25 of 4,309 hold buffers at SRAM inputs
+     - run f1 (own SRAM clock check): every SRAM clock pin 12.8 to 31.9 ps ahead of the register
+       mean at SS and 25.9 to 37.5 ps at FF, with slews of 25.3 to 30.1 ps at SS. None of the
+       4,971 hold buffers is at an SRAM input.
 
 Second round
 ------------
