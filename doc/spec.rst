@@ -446,7 +446,10 @@ and s4).
 
 Stage by stage, run s1 had 101,959 cells after detailed placement, 107,490 after the clock tree
 and its repair, 107,589 after routing and 108,983 after the ECO. So repair costs about 0.5% net,
-the clock tree about 1% and hold fixing about 6%.
+the clock tree about 1% and hold fixing about 6%. The closing run f1, built from the RTL in which no
+two registers hold one value and with the tree of run c4, had 101,314 cells after detailed
+placement, 107,984 after the clock tree, 108,120 after routing and 109,738 after the ECO, 0.7%
+above the plan.
 
 Hold buffers are the largest addition and the least settled one. The plan expected them at the SRAM
 inputs, and the SRAM branches of the tree cut those to 103. Instead they went to the scan paths,
@@ -454,7 +457,9 @@ where a flop drives the next one in its chain through almost no logic, so the sp
 tree (73.8 ps at SS and 58.8 ps at FF in run s1) takes the whole hold margin. A better balanced
 tree would remove some of them, and even without all 3,835 the count (about 105,100) would stay
 inside the 10% band. The band also covers the tens of cells that small RTL changes move, and it
-excludes every other lane count, since four lanes would place about 150,000 cells.
+excludes every other lane count, since four lanes would place about 150,000 cells. In run f1 the
+tree spread the ``clk`` registers over 50.0 ps at SS and 39.8 ps at FF, and the block had 4,971
+hold buffers, none of them at an SRAM input.
 
 Timing budget
 -------------
@@ -636,7 +641,10 @@ register mean, the ``clk`` skew at the registers to 58 ps (5% of the period) and
 the tree. Port registers stay near the tree's mean arrival, as the port skew check requires. The
 run records give the tree's measured arrivals and spread. In run s1, whose tree had no regions and
 no leaf balance, the ``clk`` skew (73.8 ps at SS) and eight SRAM clock pins at SS missed these
-limits.
+limits. Run f1, with the regional gates, the leaf balance and the ECO's clock corrections, met
+every one of them. Its ``clk`` skew was 50.0 ps at SS and 39.8 ps at FF, the longest insertion
+396.9 ps at SS, and every SRAM clock pin was 12.8 to 31.9 ps ahead at SS with at most 30.1 ps of
+slew.
 
 Unit interfaces
 ---------------
