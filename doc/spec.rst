@@ -591,11 +591,13 @@ The core height is then rounded to whole rows and the width to whole sites.
      - from the core bottom (2.16 um) to the lowest macros (64.56 um)
      - 62.40 um
 
-The flow's outline settings fix these figures: ``csip(utilization)`` 0.56, ``csip(aspect)`` 1.4,
-``csip(core_margin)`` 2.16, ``csip(row_height)`` 0.27 and ``csip(site_width)`` 0.054 in
-``flow/settings.tcl``. The floorplan stage (``flow/floorplan.tcl``) solves the equation above for
-the netlist that it is given, so a later netlist would move the outline by a row or a few sites.
-The sign-off goal on the die area holds it to at most 54,050 um², the frozen outline.
+The flow's settings (``flow/settings.tcl``) fix the outline that this derivation gives:
+``csip(core_width)`` 270.648, ``csip(core_height)`` 192.24, ``csip(core_margin)`` 2.16,
+``csip(die_width)`` 274.968 and ``csip(die_height)`` 196.56, on the 0.054 um site and 0.27 um
+row grid. The floorplan stage (``flow/floorplan.tcl``) uses them whatever netlist it is given,
+and the floorplan check fails on any other die or core. It reports the starting utilization of
+the netlist against the 56% of the freeze (55.9% for the shared-register RTL of run f1). The
+sign-off goal on the die area holds the die to at most 54,050 um².
 
 Scan flops are larger than the flops of the synthesized netlist, and taps, end caps and the
 buffers of repair and hold fixing come later, so the placed utilization is higher than the
