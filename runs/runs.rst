@@ -197,3 +197,23 @@ before placement is an unplaced check with ideal clocks at SS.
      - n/a
      - see record
      - cts-c4
+   * - f1 route
+     - fbc624e
+     - clean checkout: shared-register RTL, frozen outline, tree c4, detailed route, extracted
+     - +35.7
+     - 0
+     - −21.2 (FF)
+     - 0
+     - 0 (router)
+     - see record
+     - signoff-f1
+   * - f1
+     - 4f9ef84, sign-off at 9adc7ed
+     - clean checkout: ECO with clock corrections (47 delay buffers, 1,467 hold buffers), own checks, ``SIGNOFF PASS``
+     - +39.9
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (router), 0 judged DRC
+     - 13,985
+     - signoff-f1

@@ -1,17 +1,17 @@
 name,figure,value
 csip,bench_lanes,2
 csip,bench_slot_cycles,7304
-csip,cell_area_um2,13903.7
+csip,cell_area_um2,13985.4
 csip,core_area_um2,52029.4
 csip,die_area_um2,54047.7
 csip,excepted_endpoints,160
 csip,exceptions,14
-csip,hold_slack_ns,0.009295
+csip,hold_slack_ns,0.003781
 csip,max_delays_ns,1.16257
 csip,period_ns,1.16257
-csip,power_mw,150.435
-csip,setup_slack_ns,0.020524
+csip,power_mw,152.164
+csip,setup_slack_ns,0.03987
 csip,slot_lane_cycles,14608
-csip,synth_cells,101789
-csip,timed_endpoints,44696
-csip,wire_length_um,600860
+csip,synth_cells,101248
+csip,timed_endpoints,44734
+csip,wire_length_um,597645
