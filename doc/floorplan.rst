@@ -167,8 +167,8 @@ by less than a cut, so it gets no via there, and the grid generator reports it (
 warnings at x = 18.792 um in run f1).
 
 The specification limits the static drop to 3% per rail with each SRAM at 3 mW, which is 72 mW
-for the 24 macros. Sign-off's IR check of run s1, fed from every M9 strap, read 1.14% (8.0 mV) on
-VDD and 1.06% on VSS with these pitches.
+for the 24 macros. Sign-off's IR check of run f1, fed from every M9 strap, read 1.14% (7.99 mV) on
+VDD and 1.19% (8.33 mV) on VSS with these pitches.
 
 Taps
 ----

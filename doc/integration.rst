@@ -104,9 +104,9 @@ every strap.
 
 The specification limits the static drop to 3% per rail, with each SRAM counted at 3 mW. In a
 hierarchy the drops of the levels add, so the 3% is shared between the chip grid and the block.
-Run f1 keeps the grid of run s1, whose sign-off IR check fed every M9 strap at 0.7 V and read a
-worst drop of 8.0 mV (1.14%) on VDD and 1.06% on VSS, at the 150.4 mW of the bench's workload.
-That leaves the chip 13.0 mV (1.86%) on VDD and 1.94% on VSS from its supply to the straps. The
+The sign-off IR check of run f1 fed every M9 strap at 0.7 V and read a worst drop of 7.99 mV
+(1.14%) on VDD and 8.33 mV (1.19%) on VSS, at the 152.2 mW of the bench's workload. That leaves
+the chip 13.0 mV (1.86%) on VDD and 12.7 mV (1.81%) on VSS from its supply to the straps. The
 block's figure rests on the typical-only SRAM model (see Timing views) and on the workload's
 activity.
 
@@ -190,8 +190,9 @@ is 0 everywhere, so the block closes hold against data that changes right at the
      - 5.0 ns
 
 The channel estimator and the report encoder sit close to the block, which is why the budgets
-apply in both directions of each interface. The registers on port paths sat within 32.8 ps of
-the mean clock arrival in run s1 (sign-off's port skew figure).
+apply in both directions of each interface. The registers on port paths sat within 18.6 ps of
+the mean clock arrival in run f1 (sign-off's port skew figure). The mean ``clk`` insertion at TT
+was 283.5 ps (``pclk`` 99.2 ps).
 
 Timing views
 ------------
@@ -400,10 +401,8 @@ What the chip must provide
 Open items
 ----------
 
-The block is not signed off. The last complete sign-off, run s2 on the database of run s1, ended
-open on the rtl check, which the RTL with shared registers passes on its placed database (run
-p4). Run f1 rebuilt the block with that RTL and the clock tree of run c4, and its own checks of
-the clock tree, the SRAM clocks, the SLVT share, the placed size and the cell list passed. Its
-sign-off run had not given a verdict when these figures were taken, so the IR drop and the port
-skew above are still those of run s1. Only a run that ends with ``SIGNOFF PASS`` and passes the
-project's own checks signs the block off.
+The block is signed off. Run f1, a ``make signoff`` from a clean checkout, ended ``SIGNOFF PASS``
+with every one of the project's own checks passing. The thinnest figures are the hold slack at FF
+(+3.8 ps) and the ``clk`` insertion at SS (396.9 ps against the 400 ps of the specification).
+Neither SDC sets a clock-path slew limit, so the project's clock-path slew check had nothing to
+measure; sign-off's clocks check read at most 34.1 ps at the clock pins.
