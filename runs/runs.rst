@@ -217,3 +217,13 @@ before placement is an unplaced check with ideal clocks at SS.
      - 0 (router), 0 judged DRC
      - 13,985
      - signoff-f1
+   * - release 1.0
+     - 9adc7ed
+     - ``signoff run --release`` on the build of f1 (``SIGNOFF PASS``, 28 checks)
+     - +39.9
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (router), 0 judged DRC
+     - 13,985
+     - release-1.0

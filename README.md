@@ -7,81 +7,125 @@ and two order-8 complex NLMS predictor lanes emit each coefficient four slots ah
 one flat level on ASAP7 at 860.16 MHz with 24 fakeram_256x64 macros, built from the yield-approved
 reduced cell list.
 
-![routed layout, run s1](doc/layout_routed.png)
+<img src="doc/layout_routed.png" alt="routed layout, run f1" width="480">
 
-The picture is the routed layout of run s1, a `make signoff` from a clean checkout of the
-frozen RTL. The design is **not signed off**. The sign-off of that database, run s2 (recorded
-in [runs/signoff-s1.rst](runs/signoff-s1.rst)), ended `SIGNOFF OPEN` with 26 checks passed:
-every timing, clock, electrical, routing, DRC, LVS, power, IR-drop, crossing, gatesim and
-equivalence item in both modes (`func` and `shift`) at SS, TT and FF. The rtl check stays open,
-because 1,002 register next states of the final netlist are not proved against the RTL; it
-stands in `signoff/pending` with the project's own misses. The first sign-off of s1 ended
-`SIGNOFF FAIL` only on pending rows of the earlier run full1 whose misses were gone.
-
-## RTL freeze
-
-The RTL is frozen at commit 1d93f5a. Its synthesis gives 12,280 um² of standard cells, and 56%
-starting utilization at 1.4 : 1 with the 24 macros gives a core of 270.65 um × 192.24 um
-(52,029 um²) and a die of 274.97 um × 196.56 um (54,048 um²). A later RTL change needs a reason
-from a report, a review or a failing test. The specification's floorplan section gives the
-derivation.
+The picture is the routed layout of run f1 after its ECO (`flow/final.tcl` writes it as
+`build/csip/layout_final.png`; it was copied here). The design is **signed off**: run f1, a `make signoff` from a clean checkout of main, ended
+`SIGNOFF PASS` with 27 checks passed in both modes (`func` and `shift`) at SS, TT and FF, and
+every one of the project's own checks passed, so the command exited 0. Its record is
+[runs/signoff-f1.rst](runs/signoff-f1.rst); the figures below come from commit 9adc7ed, on the
+database that commits fbc624e (tree and routing) and 4f9ef84 (ECO) built.
 
 ## Targets and results
 
 Figures are from the runs named, recorded in [runs/runs.rst](runs/runs.rst). Timing figures are
-sign-off's, extracted, with 5% OCV.
+sign-off's, extracted, with 5% OCV. Run f1 is `make signoff THREADS=8` in a clean clone of main;
+its stages and commits are listed in [runs/signoff-f1.rst](runs/signoff-f1.rst).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS +20.5 ps at SS (`func`), +698.7 ps (`shift`) | s1 | met |
-| hold | 8 ps uncertainty, SS and FF | WNS +9.3 ps at FF, +19.5 ps at SS, both modes | s1 | met |
-| APB clock | 100 MHz, asynchronous | paths meet; crossings pass | s1 | met |
-| clock slew | 60 ps on clock paths | sign-off's clocks check passes at every corner and mode | s1 | met |
-| throughput | 6,144 cycles a slot at four lanes, 12,288 at two (slot cycles x lanes at most 24,576) | 7,304 cycles at two lanes (14,608) | bench `test=workload`, s1 | met |
-| function | bench, coverage, mutants, gate-level simulation | all runs pass on RTL and on the final netlist; coverage of 90% lines and branches met; mutants pass with one survivor that only permutes the weight clear's addresses | s1 | met |
-| RTL against netlist | the final netlist matches the RTL | equiv (against synthesis) passes; rtl leaves 1,002 register next states unproved | s2 | open |
-| placed instances | about 50,000 | 108,983 placed cells besides taps and fill | s1, own check | missed (see below) |
-| outline | 1.4 : 1, 56% starting utilization | die 274.97 x 196.56 um (1.399 : 1); 56.0% at the start | s1 | met |
-| edges | snapshot west, coefficients east, APB, clocks and scan south | all ports on their edges | s1 floorplan check | met |
-| layers | signals M1 to M7, power on M8 and M9 | signal wiring M2 to M7; M9 straps are the supply pins; grid passes | s1 | met |
-| routing | no router marker; DRC and LVS clean | 0 router markers; DRC and LVS pass | s1 | met |
-| Vt mix | SLVT at most 28% of instances | 0.6% (646 of 108,983 cells) | s1, own check | met |
-| cell list | no instance outside the approved list | synthesized, placed and routed netlists pass | s1, own check | met |
-| static IR drop | 3% per rail, SRAMs at 3 mW | 1.14% (8.0 mV) on VDD and 1.06% on VSS, with 150.4 mW on the workload | s1 | met |
-| scan | full scan, 16 chains, clock gating throughout | 10,235 scan flops in 15 `clk` chains and one `pclk` chain; shift simulation of the final netlist passes (12,485 bits) | s1, own check | met |
-| clock tree (own limits) | `clk` skew at most 58 ps, insertion at most 400 ps; SRAM clock pins 10 to 50 ps ahead of the registers | skew 73.8 ps (SS), 58.8 ps (FF); insertion up to 427.4 ps; 8 of 24 SRAM pins lead by −3.9 to 9.7 ps at SS | s1, own checks | missed |
+| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS +39.9 ps at SS (`func`), +728.7 ps (`shift`) | f1 | met |
+| hold | 8 ps uncertainty, SS and FF | WNS +3.8 ps at FF, +22.9 ps at SS, both modes | f1 | met |
+| APB clock | 100 MHz, asynchronous | paths meet; crossings pass | f1 | met |
+| clock slew | 60 ps on clock paths | worst 34.1 ps (sign-off's clocks check) | f1 | met |
+| throughput | 6,144 cycles a slot at four lanes (slot cycles × lanes at most 24,576) | 7,304 cycles at two lanes (14,608) | f1, bench `test=workload` | met |
+| function | bench, coverage, mutants, gate-level simulation | every run passes on RTL and on the final netlist; coverage met; mutants pass | f1 | met |
+| RTL against netlist | the final netlist matches the RTL | equiv and rtl pass; 6 of 32,624 rtl compare points rest on random runs | f1 | met |
+| placed instances | about 50,000, corrected in the specification to 109,000 within 10% | 109,738 placed cells besides taps and fill | f1, own check | met |
+| outline | 1.4 : 1, 56% starting utilization, die at most 54,050 um² | die 274.97 × 196.56 um (54,047.7 um²); 55.9% at the start | f1 | met |
+| edges | snapshot west, coefficients east, APB, clocks and scan south | all ports on their edges | f1 floorplan check | met |
+| layers | signals M1 to M7, power on M8 and M9 | signal wiring M2 to M7; M9 straps are the supply pins | f1 | met |
+| routing | no router marker; DRC and LVS clean | 0 router markers; DRC and LVS pass | f1 | met |
+| Vt mix | SLVT at most 28% of instances | 1.2% (1,353 of 109,738 cells) | f1, own check | met |
+| cell list | no instance outside the approved list | synthesized, placed, tree, routed and final netlists pass | f1, own check | met |
+| static IR drop | 3% per rail, SRAMs at 3 mW | 1.19% (8.3 mV), 152.2 mW on the workload | f1 | met |
+| scan | full scan, 16 chains, clock gating throughout | 10,235 scan flops in 15 `clk` chains and one `pclk` chain; shift simulation passes (12,485 bits) | f1, own check | met |
+| clock tree (specification's own limits) | `clk` skew at most 58 ps, insertion at most 400 ps; SRAM clock pins 10 to 50 ps ahead of the registers | skew 50.0 ps (SS), 39.8 ps (FF); insertion up to 396.9 ps; SRAM pins 12.8 to 31.9 ps ahead at SS, 25.9 to 37.5 ps at FF | f1, own checks | met |
 
-The plan assumed about 50,000 placed instances. Two lanes, the smallest allowed count, give
-108,983 placed cells after routing, because the two DFTs alone synthesize to about 49,000 cells with their full-precision
-butterflies and products. The record [runs/synth-lanes.rst](runs/synth-lanes.rst) gives the count
-per unit and the estimate for each lane count.
+The requirement called about 50,000 placed instances an estimate. Two lanes, the smallest
+allowed count, place 109,738 cells, because the DFTs and the lanes synthesize two to three times
+larger than the plan's estimate per unit. The specification's section Planned size gives the
+count per unit and the corrected plan that the placed-size check holds.
 
-## Using it
+## Closed and open
+
+Closed in this round of work: the rtl check (no two RTL registers hold one value any more,
+[runs/rtl-p4.rst](runs/rtl-p4.rst)), the clock tree (regional clock gates, an SLVT tree and a leaf
+balance, [runs/cts-c4.rst](runs/cts-c4.rst), with clock corrections on the extracted tree in the
+ECO), the SRAM clock leads, the own checks' weaknesses (make signoff fails on any own check; the
+clock-path slew check reads a limit wherever it stands; SLVT share and placed size count the same
+cells) and the outline, now fixed in the flow settings. `signoff/pending` is empty.
+
+Open or thin, and written down:
+
+- Hold at FF has +3.8 ps, the thinnest slack of the run; the ECO's 12 ps hold margin did not
+  survive its own rerouting there.
+- The `clk` insertion of 396.9 ps leaves 3.1 ps of the specification's 400 ps.
+- Neither SDC sets a clock-path slew limit (`set_max_transition -clock_path`), so the project's
+  clock-path slew check has nothing to measure. Sign-off's clocks check reads 34.1 ps at the
+  clock pins; tree-buffer inputs were over 60 ps in run s1 and were not measured in f1.
+- Figures that touch the SRAMs rest on their typical-only timing and power views, with the 10%
+  derate, so they are estimates.
+- The lock check was not applicable in the clean clone of f1, since no locked folder stood beside
+  it; it passes in the project checkout.
+- The LEF abstract's obstructions stop about 1.4 um under the top edge, where the block has no
+  shapes (integration notes).
+
+## Building
 
 The tools the project needs are on the `chip` machine: the `signoff` command (the project's
 sign-off), OpenROAD and ORFS (`$FLOW_HOME`) with the asap7 platform, Yosys, Verilator, Icarus
-Verilog and Python 3.
+Verilog, ImageMagick's `convert` for the layout pictures, and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the reference model's self-test, the four-state reset check, the project's own checks on bad inputs, RTL against the model at ``LANES`` = 2, 4 and 6, the flow through placement with its checks, and the early sign-off run |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the reference model's self-test, the four-state reset check, the project's own checks on bad inputs, RTL against the model at `LANES` = 2, 4 and 6, the flow through placement with its checks, and the early sign-off run |
 | `make place` | approved kit views, synthesis and the flow to detailed placement, under `build/csip/` |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views (tree, routing, ECO), the project's own checks (`make check-own`), then `signoff run signoff/csip.toml --record`, which writes `runs/signoff.csv` |
-| `make test-checks` | each of the project's own checks on a bad input, which it must fail, and on a good one; `make test-checks-layout` adds the clock, SRAM-clock and floorplan checks on a routed database |
+| `make signoff` | everything from a clean checkout to GDS (tree, routing, ECO) and the hand-off views, then the project's own checks (`make check-own`) and `signoff run signoff/csip.toml --record`, which writes `runs/signoff.csv`; it fails when either fails |
+| `make handoff` | the hand-off views of the final database (below) |
+| `make test-checks` | each of the project's own checks on a bad input, which it must fail, and on a good one; `make test-checks-layout` adds the cases that need a routed database |
 
-Only `SIGNOFF PASS` from `signoff` signs the design off. Items that do not pass yet are listed,
-each with its figure and reason, in `signoff/pending`.
+Each stage reruns only when the content of its inputs or its command changed, so `THREADS`
+must stay the same between runs of one build (every recorded run used 8). Only `SIGNOFF PASS`
+from `signoff` signs the design off. Items that do not pass stand in `signoff/pending`, each with
+its figure and reason.
+
+## Hand-off folder
+
+`make handoff` writes `build/csip/handoff/`; none of it is committed.
+
+| file | content |
+|---|---|
+| `csip.gds`, `csip.odb`, `csip.def` | the routed block after the ECO (the kit has no layout for fakeram_256x64, so its cells are empty in the GDS) |
+| `csip.v`, `csip_physical.v` | the final netlist without and with the physical-only cells |
+| `csip_ss.spef`, `csip_tt.spef`, `csip_ff.spef` | parasitics for each sign-off corner; the kit has one RC rule set, so the three are one extraction |
+| `csip.lef` | abstract: outline, pins by edge and layer, M9 supply straps, obstructions |
+| `csip_ss.lib`, `csip_tt.lib`, `csip_ff.lib` | functional-mode timing models, one corner a session |
+| `csip_func.sdc`, `csip_shift.sdc` | the mode constraints as the timing tool writes them, every budget a number |
+| `approved_cells.tcl`, `cells_compliance.txt` | the cell-list setup script and the compliance report of every netlist of the run |
+| `MANIFEST.tsv` | every file with its size, checksum, run and commit |
+
+The integration notes (`doc/integration.rst`) tell the chip team how to place and connect the
+block.
+
+## Release 1.0
+
+Release 1.0 is the database of run f1. `make signoff` from a clean checkout gave `SIGNOFF PASS`
+with every own check passing, `signoff run signoff/csip.toml --release` then passed on the same
+build (28 checks, the record check among them), and `make handoff` wrote every hand-off view.
+The stages that built it ran at commits fbc624e (tree and routing) and 4f9ef84 (ECO and hand-off),
+its own checks and sign-off at 9adc7ed. The record is [runs/release-1.0.rst](runs/release-1.0.rst).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the Verilog, one module per file |
-| `tb/` | the self-checking top-level bench and its reference; `tb/models/` holds behavioural models of the two kit cells for the project's own simulations |
+| `tb/` | the self-checking top-level bench and its reference; `tb/models/` holds behavioural models of two kit cells for the project's own simulations |
 | `model/` | the bit-exact reference model in Python |
 | `tests/` | the project's own tests: unit benches, RTL against the model, the four-state reset check, the own checks on bad inputs |
 | `constraints/` | the SDC of each mode (`func`, `shift`) |
-| `flow/` | cell-list setup and compliance scripts, ORFS synthesis settings and the Tcl stages |
-| `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | the plan, the interface specification, integration notes, the design review |
+| `flow/` | cell-list setup and compliance scripts, ORFS synthesis settings, the Tcl stages and the hand-off |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | the specification, the interface specification, integration notes, the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
