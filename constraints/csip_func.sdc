@@ -8,6 +8,15 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Transition limits
+# The tree is built at SS to 60 ps at every clock pin, the limit that the
+# kit's registers and gates are timed well inside. Data pins are held to
+# 160 ps, the last point of the kit's delay tables below their 320 ps edge
+# and about 14% of the clk period, so that no delay is read from the
+# tables' widest step or past it.
+set_max_transition -clock_path 60 [get_clocks {clk pclk}]
+set_max_transition -data_path 160 [get_clocks {clk pclk}]
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

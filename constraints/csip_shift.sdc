@@ -9,6 +9,12 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Transition limits
+# The same as in the functional mode, since the tree and the data nets
+# are the same.
+set_max_transition -clock_path 60 [get_clocks {clk pclk}]
+set_max_transition -data_path 160 [get_clocks {clk pclk}]
+
 # Shift mode holds every scan flop and clock gate in test.
 set_case_analysis 1 [get_ports scan_en]
 

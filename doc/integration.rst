@@ -194,6 +194,21 @@ apply in both directions of each interface. The registers on port paths sat with
 the mean clock arrival in run f1 (sign-off's port skew figure). The mean ``clk`` insertion at TT
 was 283.5 ps (``pclk`` 99.2 ps).
 
+The ports are held to the transition limits that the block keeps inside (specification, section
+Transition limits), and the hand-off SDCs carry them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - transition at the pin
+   * - ``clk``, ``pclk``
+     - at most 60 ps, from the chip
+   * - every other input
+     - at most 160 ps, from the chip
+   * - every output
+     - at most 160 ps into the SDC's 4 fF, driven by the block
+
 Timing views
 ------------
 
@@ -393,6 +408,8 @@ What the chip must provide
 * ``rst_n`` and ``presetn`` each low for at least 50 ns, in any order.
 * ``scan_en`` = 0 in functional operation.
 * Outside delays within the port budgets above, with the drivers and loads stated.
+* Transitions at the input pins within their limits, 60 ps at ``clk`` and ``pclk`` and 160 ps at
+  every other input.
 * For the stated throughput, each snapshot's 1,024 beats within 11,100 ``clk`` cycles of its first
   beat and ``coef_ready`` held high, which gives one snapshot every 12,288 cycles at the built
   ``LANES`` = 2 (interface specification, section Input burst contract and throughput).
@@ -404,5 +421,7 @@ Open items
 The block is signed off. Run f1, a ``make signoff`` from a clean checkout, ended ``SIGNOFF PASS``
 with every one of the project's own checks passing. The thinnest figures are the hold slack at FF
 (+3.8 ps) and the ``clk`` insertion at SS (396.9 ps against the 400 ps of the specification).
-Neither SDC sets a clock-path slew limit, so the project's clock-path slew check had nothing to
-measure; sign-off's clocks check read at most 34.1 ps at the clock pins.
+Run f1 was built before the constraints set the transition limits above, and its final layout
+does not meet them inside the block (specification, section Transition limits). Sign-off's clocks
+check read at most 34.1 ps at its clock pins. A rebuild of the same commit ended ``SIGNOFF FAIL``
+on one routing marker, so the release rests on run f1's own database.

@@ -37,7 +37,7 @@ handoff-views:
 
 	@# Constraints of each mode, resolved to numbers
 	@for mode in $(HANDOFF_MODES); do \
-	    $(STAGE) $(STAMPS)/handoff_sdc_$$mode.stamp $(LOGS)/handoff_sdc_$$mode.log flow/handoff_sdc.tcl $(FLOW_COMMON) \
+	    $(STAGE) $(STAMPS)/handoff_sdc_$$mode.stamp $(LOGS)/handoff_sdc_$$mode.log flow/handoff_sdc.tcl $(BACK_COMMON) $(FLOW_COMMON) \
 	        $(KIT_STAMP) $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).spef constraints/csip_$$mode.sdc -- \
 	        $(HANDOFF_WORK)/csip_$$mode.sdc -- \
 	        env $(HANDOFF_ENV) CSIP_DB_IN=$(HANDOFF_FINAL).odb CSIP_SPEF=$(HANDOFF_FINAL).spef \
@@ -49,14 +49,15 @@ handoff-views:
 	@# Timing models, one corner a session, and the abstract with the slow one
 	@for corner in $(HANDOFF_CORNERS); do \
 	    $(STAGE) $(STAMPS)/handoff_lib_$$corner.stamp $(LOGS)/handoff_lib_$$corner.log flow/final.tcl \
-	        flow/handoff_liberty.py $(FLOW_COMMON) $(KIT_STAMP) $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).spef \
+	        flow/handoff_liberty.py $(BACK_COMMON) $(FLOW_COMMON) $(KIT_STAMP) $(CSIP_SDC) $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).spef \
 	        $(HANDOFF_WORK)/csip_views.sdc -- $(HANDOFF_WORK)/csip_$$corner.lib \
 	        $$([ $$corner = ss ] && echo $(HANDOFF_WORK)/raw/csip.lef) -- \
 	        bash -c "env $(HANDOFF_ENV) CSIP_REPORTS=$(HANDOFF_WORK) CSIP_OUT=$(HANDOFF_WORK) \
 	            CSIP_DB_IN=$(HANDOFF_FINAL).odb CSIP_SPEF=$(HANDOFF_FINAL).spef CSIP_VIEW_CORNER=$$corner \
 	            CSIP_VIEWS=$(HANDOFF_WORK)/raw CSIP_VIEW_SDC=$(HANDOFF_WORK)/csip_views.sdc \
 	            $(OPENROAD_RUN) flow/final.tcl && \
-	        python3 flow/handoff_liberty.py supplies $(HANDOFF_WORK)/raw/csip_$$corner.lib $(HANDOFF_WORK)/csip_$$corner.lib"; \
+	        python3 flow/handoff_liberty.py supplies $(HANDOFF_WORK)/raw/csip_$$corner.lib $(HANDOFF_WORK)/csip_$$corner.lib \
+	            $(CSIP_SDC)"; \
 	done
 	python3 flow/handoff_liberty.py check $(HANDOFF_WORK)/csip_liberty_check.txt $(HANDOFF_WORK)/csip_pins.tsv \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/csip_$(corner).lib) \

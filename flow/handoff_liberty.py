@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Supply pins and arc check of the block's timing models.
 
-handoff_liberty.py supplies IN.lib OUT.lib
+handoff_liberty.py supplies IN.lib OUT.lib SDC
 handoff_liberty.py check REPORT PIN_TABLE SS.lib TT.lib FF.lib [--no-hold PORT...] [--untimed PORT...]
 """
 import re
@@ -36,7 +36,38 @@ def group_end(text, start):
     fail("unbalanced braces")
 
 
-def supplies(source, target):
+def limits(sdc):
+    """The SDC's clock-path and data-path transition limits."""
+    text = read(sdc)
+    found = {}
+    for kind in ("clock_path", "data_path"):
+        match = re.search(rf"^set_max_transition\s+-{kind}\s+([0-9.]+)\s", text, re.M)
+        if not match:
+            fail(f"{sdc} sets no -{kind} transition limit")
+        found[kind] = match.group(1)
+    return found
+
+
+def transitions(text, found):
+    # write_timing_model leaves the block's input pins without a transition
+    # limit, so they get the SDC's: the clock-path one on clock pins.
+    lines = text.split("\n")
+    result = []
+    count = 0
+    for index, line in enumerate(lines):
+        result.append(line)
+        if re.match(r"\s*direction\s*:\s*input\s*;", line):
+            clock = index + 1 < len(lines) and re.match(r"\s*clock\s*:\s*true\s*;", lines[index + 1])
+            value = found["clock_path" if clock else "data_path"]
+            indent = re.match(r"\s*", line).group(0)
+            result.append(f"{indent}max_transition : {value};")
+            count += 1
+    if not count:
+        fail("no input pin to hold to a transition limit")
+    return "\n".join(result), count
+
+
+def supplies(source, target, sdc):
     # write_timing_model gives VDD and VSS as plain inputs, which a top would
     # take for signals; the kit's cells declare them as pg_pin groups instead.
     text = read(source)
@@ -58,9 +89,12 @@ def supplies(source, target):
         fail(f"{source} has no voltage_unit")
     maps = f'{unit.group(1)}voltage_map (VDD, {voltage});\n{unit.group(1)}voltage_map (VSS, 0);\n'
     text = text[:unit.end()] + maps + text[unit.end():]
+    found = limits(sdc)
+    text, count = transitions(text, found)
     with open(target, "w") as handle:
         handle.write(text)
-    print(f"handoff_liberty: {target}: VDD and VSS as pg_pin at {voltage} V")
+    print(f"handoff_liberty: {target}: VDD and VSS as pg_pin at {voltage} V, max_transition on {count} inputs "
+          f"({found['clock_path']} on clocks, {found['data_path']} on data)")
 
 
 def numbers(block, table):
@@ -216,8 +250,8 @@ def check(report, table, paths, no_hold, untimed):
 
 
 def main(arguments):
-    if len(arguments) == 3 and arguments[0] == "supplies":
-        supplies(arguments[1], arguments[2])
+    if len(arguments) == 4 and arguments[0] == "supplies":
+        supplies(arguments[1], arguments[2], arguments[3])
         return 0
     if len(arguments) >= 6 and arguments[0] == "check":
         lists = {"--no-hold": [], "--untimed": []}
