@@ -168,6 +168,16 @@ proc csip_connect_supplies {} {
     global_connect
 }
 
+# Legal placement, mirrored for wire length
+proc csip_legalize {} {
+    detailed_placement
+    optimize_mirroring
+    tee -variable placement_log {check_placement -verbose}
+    if {![regexp {^\s*$} $placement_log]} {
+        csip_fail "check_placement:\n$placement_log"
+    }
+}
+
 # The checks every stage ends with
 proc csip_stage_checks {} {
     if {![info exists ::csip_sdc_read]} {

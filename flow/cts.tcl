@@ -1,83 +1,13 @@
 # Clock tree for clk and pclk, the SRAM branch, then repair at SS and FF
-source [file join [file dirname [info script]] common.tcl]
-
-# Slow corner for setup, slow and fast for hold
-proc back_read_db {path} {
-    global csip_kit csip_platform
-    if {![file readable $path]} {
-        csip_fail "cannot read $path"
-    }
-    read_db $path
-    define_corners ss ff
-    foreach {corner tag} {ss SS ff FF} {
-        foreach lib [lsort [glob $csip_kit/lib/asap7sc7p5t_*_${tag}_nldm_*.lib]] {
-            read_liberty -corner $corner $lib
-        }
-        read_liberty -corner $corner $csip_platform/lib/NLDM/$::csip(macro_master).lib
-    }
-}
-
-proc back_parasitics {} {
-    global csip_platform
-    source $csip_platform/setRC.tcl
-    # The platform's clock wire is 51 ohm/um, but the tree runs on M5 and above.
-    set_wire_rc -clock -layer M5
-    set_routing_layers -signal $::csip(min_routing_layer)-$::csip(max_routing_layer) \
-        -clock M4-$::csip(max_routing_layer)
-}
+source [file join [file dirname [info script]] back_common.tcl]
 
 # Global routes for parasitics only, with the layers and adjustments of
 # the routing stage, which routes the design again. Pin access is left to
 # that stage (five minutes here, for little change in the parasitics).
 proc back_global_route {} {
-    set_global_routing_layer_adjustment M2 0.45
-    set_global_routing_layer_adjustment M3 0.30
-    set_global_routing_layer_adjustment M4-M7 0.15
+    back_layer_adjustments
     global_route -congestion_iterations 100 -allow_congestion
     estimate_parasitics -global_routing
-}
-
-# Arrival of a rising clock at a pin, midway between early and late, in ps
-proc back_arrival {pin corner} {
-    get_property $pin arrival_max_rise
-    set vertex [lindex [$pin vertices] 0]
-    set found [::clock_arrival::at_vertex $vertex rise 1]
-    dict for {clock corners} $found {
-        if {[dict exists $corners $corner]} {
-            return [sta::time_sta_ui [dict get $corners $corner]]
-        }
-    }
-    return ""
-}
-
-proc back_slacks {corner} {
-    set scene [sta::find_scene $corner]
-    set slacks {}
-    foreach side {max min} {
-        lappend slacks [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    return $slacks
-}
-
-proc back_pin {iterm} {
-    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc back_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc back_location {object} {
-    set box [$object getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-        [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
 }
 
 back_read_db [csip_env CSIP_DB_IN]
@@ -107,7 +37,7 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
 # Root buffer at each clock port
 # The SDC drives the ports from a BUFx2, which gave 174 ps of slew at the
-# first tree buffer in run s1, so the port now sees one short net. The
+# first tree buffer in run so1, so the port now sees one short net. The
 # builder skips a net driven by a master of its own list (CTS-0105), so
 # the root is a size that the list leaves out.
 set root_master BUFx24_ASAP7_75t_L
@@ -285,7 +215,23 @@ proc back_move_trunk_sinks {} {
 set trunk_sinks [back_move_trunk_sinks]
 puts "Registers moved off trunk nets: $trunk_sinks"
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Clock slew
+# The builder's top levels drove clock gates and region buffers over up to
+# 190 um of wire, and run f1's routed tree read up to 110 ps at their
+# inputs at SS, against the 60 ps clock-path limit. Repeaters on those
+# nets cured the slew but put up to 100 ps on the latest register, so the
+# nets over the target on global routes get wider wires instead: twice
+# the M4 width at the wide-wire spacing, then four and six times. The target
+# leaves room for detailed routing.
+set clock_slew_target 45.0
+create_ndr -name clock_wide -width {M4:M7 0.048} -spacing {M4:M7 0.08}
+create_ndr -name clock_wider -width {M4:M7 0.096} -spacing {M4:M7 0.096}
+create_ndr -name clock_widest -width {M4:M7 0.144} -spacing {M4:M7 0.144}
+back_global_route
+set widened [back_clock_widen $clock_slew_target {clock_wide clock_wider clock_widest}]
+set clock_slews [back_clock_slews $clock_slew_target]
+puts "Clock nets widened: [join $widened { then }]; [llength $clock_slews] left over $clock_slew_target ps"
 
 # Leaf balance
 # The builder balances the branches of different gates only coarsely, so
@@ -295,46 +241,8 @@ estimate_parasitics -placement
 # ahead of its driver, about 22 ps each at SS, as many as fit below the
 # latest mean less half the tolerance. A buffer placed after the tree
 # needs no rebuild of it, and rounded down it never sets a new latest.
-
-# Leaf nets of a clock: driver, clock input pin of the driver, mean arrival
-proc back_leaves {clock corner} {
-    set block [ord::get_db_block]
-    set sums {}
-    lassign [::clock_arrival::measure $clock] name pins means
-    dict for {pin corners} $pins {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-        if {$iterm eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        dict lappend sums [$net getName] [sta::time_sta_ui [dict get $corners $corner]]
-    }
-    set leaves {}
-    dict for {name arrivals} $sums {
-        set net [$block findNet $name]
-        set driver [back_driver $net]
-        if {$driver eq ""} {
-            continue
-        }
-        set inst [$driver getInst]
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-                set input $iterm
-            }
-        }
-        if {$input eq ""} {
-            continue
-        }
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        lappend leaves [list $inst $input $mean [llength $arrivals]]
-    }
-    return $leaves
-}
+# Arrivals are read on global routes, since the widened nets are faster
+# there than on placement parasitics.
 
 set leaf_tolerance 10.0
 set delay_master BUFx2_ASAP7_75t_L
@@ -349,8 +257,9 @@ foreach clock {clk pclk} {
         puts [format "Leaf balance %s round %d: %d leaves, means %.1f to %.1f ps" \
             $clock $round [llength $leaves] [tcl::mathfunc::min {*}$means] $latest]
         set added 0
+        global_route -start_incremental
         foreach leaf $leaves {
-            lassign $leaf inst input mean count
+            lassign $leaf inst input mean
             set stages [expr {int(($latest - $leaf_tolerance / 2 - $mean) / $delay_step)}]
             if {$latest - $mean <= $leaf_tolerance || $stages < 1} {
                 continue
@@ -366,13 +275,15 @@ foreach clock {clk pclk} {
                 incr added
             }
         }
-        estimate_parasitics -placement
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
         if {!$added} {
             break
         }
     }
 }
 puts "Leaf balance: $delay_buffers delay buffers"
+estimate_parasitics -placement
 
 # SRAM branch
 # Each macro pin gets a chain of its own from a trunk buffer at the top
@@ -509,7 +420,7 @@ csip_connect_supplies
 estimate_parasitics -placement
 
 # Corrections on global-route parasitics
-# Routing moved the placement-based arrivals by up to 35 ps in run s1, so
+# Routing moved the placement-based arrivals by up to 35 ps in run so1, so
 # each round routes the design globally and measures there. A chain whose
 # pin misses the target by more than half a stage gets the stages that the
 # miss is worth; the routes of changed nets are then redone incrementally.
@@ -572,12 +483,7 @@ foreach inst [$block getInsts] {
     }
 }
 csip_connect_supplies
-detailed_placement
-optimize_mirroring
-tee -variable placement_log {check_placement -verbose}
-if {![regexp {^\s*$} $placement_log]} {
-    csip_fail "check_placement:\n$placement_log"
-}
+csip_legalize
 csip_check_macros
 csip_check_supplies
 estimate_parasitics -placement
@@ -635,6 +541,10 @@ csip_write [csip_env CSIP_DB_OUT]
 
 # Figures on global routes, after the database is written
 back_global_route
+set clock_slews [back_clock_slews 0.0]
+lappend lines [format "cts: grt worst clock pin slew %.1f ps on %s, %d clock nets over %.0f ps" \
+    [lindex $clock_slews 0 1] [[lindex $clock_slews 0 0] getName] \
+    [llength [back_clock_slews $clock_slew_target]] $clock_slew_target]
 set lines [concat [back_sram_lines $branches] $lines [back_figures "cts: grt"]]
 puts [join $lines \n]
 set channel [open $reports/cts.txt w]

@@ -20,12 +20,7 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 csip_connect_supplies
 
-detailed_placement
-optimize_mirroring
-tee -variable placement_log {check_placement -verbose}
-if {![regexp {^\s*$} $placement_log]} {
-    csip_fail "check_placement:\n$placement_log"
-}
+csip_legalize
 csip_stage_checks
 csip_check_grid
 

@@ -1,61 +1,14 @@
 # Clock corrections on the extracted tree, for the ECO stage
 
-# Rising clock arrival at a pin, midway between early and late, in ps
-proc eco_arrival {pin corner} {
-    set vertex [lindex [$pin vertices] 0]
-    set found [::clock_arrival::at_vertex $vertex rise 1]
-    dict for {clock corners} $found {
-        if {[dict exists $corners $corner]} {
-            return [sta::time_sta_ui [dict get $corners $corner]]
-        }
-    }
-    return ""
-}
-
-# Leaf nets of a clock: driver, its clock input, earliest register, count;
-# and the latest register of the clock
-proc eco_leaves {clock corner} {
-    set block [ord::get_db_block]
-    set arrivals {}
-    lassign [::clock_arrival::measure $clock] name pins means
-    dict for {pin corners} $pins {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-            dict lappend arrivals [$net getName] [sta::time_sta_ui [dict get $corners $corner]]
-        }
-    }
-    set leaves {}
-    set latest 0.0
-    dict for {name times} $arrivals {
-        set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
-        set driver ""
-        foreach iterm [[$block findNet $name] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            continue
-        }
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-                lappend leaves [list $driver $iterm [tcl::mathfunc::min {*}$times] [llength $times]]
-            }
-        }
-    }
-    return [list $latest $leaves]
-}
-
 # Leaves whose earliest register is more than target ps before the latest
 # register, with the delay stages each needs
 proc eco_early_leaves {clock corner target step} {
-    lassign [eco_leaves $clock $corner] latest leaves
+    set leaves [back_leaves $clock $corner]
+    set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 4}]]
     set floor [expr {$latest - $target}]
     set early {}
     foreach leaf $leaves {
-        lassign $leaf driver input earliest count
+        lassign $leaf driver input mean earliest
         if {$earliest < $floor} {
             lappend early [list $driver $input [expr {int(ceil(($floor - $earliest) / $step))}]]
         }
@@ -79,13 +32,6 @@ proc eco_delay_leaves {early master} {
     return $added
 }
 
-proc back_location {object} {
-    set box [$object getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-        [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
-}
-
 # SRAM clock pins and their leads on the register mean, in ps
 proc eco_sram_leads {corner} {
     lassign [::clock_arrival::measure clk] name pins means
@@ -93,7 +39,7 @@ proc eco_sram_leads {corner} {
     set leads {}
     foreach inst [csip_macros] {
         set pin [sta::find_pin "[$inst getName]/clk"]
-        lappend leads [list $inst $pin [expr {$mean - [eco_arrival $pin $corner]}]]
+        lappend leads [list $inst $pin [expr {$mean - [back_arrival $pin $corner]}]]
     }
     return [list $mean $leads]
 }
@@ -136,7 +82,7 @@ proc eco_sram_speed_up {leads mean corner low} {
             $buffer swapMaster [[ord::get_db] findMaster $faster]
             incr swapped
             sta::worst_slack_cmd max
-            set lead [expr {$mean - [eco_arrival $pin $corner]}]
+            set lead [expr {$mean - [back_arrival $pin $corner]}]
             if {$lead >= $low} {
                 break
             }

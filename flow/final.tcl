@@ -1,28 +1,6 @@
 # Fill, final database, GDS, netlist, parasitics and picture; with
 # CSIP_VIEW_CORNER set, one corner's hand-off views instead
-source [file join [file dirname [info script]] common.tcl]
-
-proc back_read_libs {corners} {
-    global csip_kit csip_platform
-    define_corners {*}$corners
-    foreach corner $corners {
-        set tag [string toupper $corner]
-        foreach lib [lsort [glob $csip_kit/lib/asap7sc7p5t_*_${tag}_nldm_*.lib]] {
-            read_liberty -corner $corner $lib
-        }
-        read_liberty -corner $corner $csip_platform/lib/NLDM/$::csip(macro_master).lib
-    }
-}
-
-proc back_slacks {corner} {
-    set scene [sta::find_scene $corner]
-    set slacks {}
-    foreach side {max min} {
-        lappend slacks [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    return $slacks
-}
+source [file join [file dirname [info script]] back_common.tcl]
 
 set db_in [csip_env CSIP_DB_IN]
 if {![file readable $db_in]} {

@@ -1,5 +1,5 @@
 # One mode's constraints resolved to numbers on the final layout
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] back_common.tcl]
 
 set db_in [csip_env CSIP_DB_IN]
 set spef [csip_env CSIP_SPEF]
@@ -15,16 +15,8 @@ foreach path [list $db_in $spef] {
 # The budgets count from the register nearest the mean clock arrival, and
 # with all three corners loaded that register is chosen to be the nearest
 # at each of them, so one file serves every corner.
-read_db $db_in
 set corners {ss tt ff}
-define_corners {*}$corners
-foreach corner $corners {
-    set tag [string toupper $corner]
-    foreach lib [lsort [glob $csip_kit/lib/asap7sc7p5t_*_${tag}_nldm_*.lib]] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $csip_platform/lib/NLDM/$::csip(macro_master).lib
-}
+back_read_db $db_in $corners
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
