@@ -1,41 +1,5 @@
 # Global route with repair on its parasitics, antennas, detailed route
-source [file join [file dirname [info script]] common.tcl]
-
-# Slow corner for setup, slow and fast for hold
-proc back_read_db {path} {
-    global csip_kit csip_platform
-    if {![file readable $path]} {
-        csip_fail "cannot read $path"
-    }
-    read_db $path
-    define_corners ss ff
-    foreach {corner tag} {ss SS ff FF} {
-        foreach lib [lsort [glob $csip_kit/lib/asap7sc7p5t_*_${tag}_nldm_*.lib]] {
-            read_liberty -corner $corner $lib
-        }
-        read_liberty -corner $corner $csip_platform/lib/NLDM/$::csip(macro_master).lib
-    }
-}
-
-proc back_slacks {corner} {
-    set scene [sta::find_scene $corner]
-    set slacks {}
-    foreach side {max min} {
-        lappend slacks [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    return $slacks
-}
-
-proc back_timing {label} {
-    set lines {}
-    foreach corner {ss ff} {
-        lappend lines [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-            $label $corner {*}[back_slacks $corner]]
-    }
-    puts [join $lines \n]
-    return $lines
-}
+source [file join [file dirname [info script]] back_common.tcl]
 
 proc back_reroute_moved {} {
     global_route -start_incremental
@@ -43,27 +7,11 @@ proc back_reroute_moved {} {
     global_route -end_incremental -congestion_report_file [csip_env CSIP_REPORTS]/congestion_incremental.rpt
 }
 
-back_read_db [csip_env CSIP_DB_IN]
+back_open [csip_env CSIP_DB_IN]
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-csip_read_sdc [csip_env CSIP_SDC]
-set_propagated_clock [all_clocks]
-source $csip_platform/setRC.tcl
-set_wire_rc -clock -layer M5
+back_layer_adjustments
 set reports [csip_env CSIP_REPORTS]
 file mkdir $reports
-
-# Signals on M2 to M7 in the global router, clocks on M4 and up; M8 and
-# M9 carry only the supply mesh.
-set_routing_layers -signal $csip(min_routing_layer)-$csip(max_routing_layer) -clock M4-$csip(max_routing_layer)
-
-# Layer adjustments
-# The lower layers lose more of their tracks to cell pins and the M1/M2
-# rails, so the router sees less of them; that keeps the detailed router
-# out of crowded M2 and M3.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.15
 
 # Global route; an overflow stops the stage here
 pin_access

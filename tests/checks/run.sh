@@ -187,12 +187,31 @@ if [ $layout -eq 1 ]; then
     check_case sram_clocks_tight bad '^CHECK FAIL: ss: .*(slew [0-9.]+ ps over|ahead of the registers)' \
         env $layout_env CHECK_SDC=constraints/csip_func.sdc "CHECK_SRAM_LIMITS=5 40 41" \
         $openroad_run flow/checks/sram_clocks.tcl
-    { cat constraints/csip_func.sdc; echo "set_max_transition -clock_path 1000 [all_clocks]"; } >"$inputs/csip_func_slew1000.sdc"
-    check_case clock_slew_loose good '^CHECK PASS: clock slew' \
-        env $layout_env CHECK_SDC="$inputs/csip_func_slew1000.sdc" $openroad_run flow/checks/clock_slew.tcl
+    check_case clock_slew_final good '^CHECK PASS: clock slew' \
+        env $layout_env CHECK_SDC=constraints/csip_func.sdc $openroad_run flow/checks/clock_slew.tcl
+    worst=$(sed -n 's/^clock slew .* worst \([0-9.]*\) ps at .*/\1/p' "$logs/clock_slew_final.log")
+    if [ -n "$worst" ]; then
+        under=$(python3 -c "print(f'{$worst - 0.1:.1f}')")
+        { cat constraints/csip_func.sdc; echo "set_max_transition -clock_path $under [all_clocks]"; } \
+            >"$inputs/csip_func_slew_under.sdc"
+        check_case clock_slew_just_under bad "$slew_over" \
+            env $layout_env CHECK_SDC="$inputs/csip_func_slew_under.sdc" $openroad_run flow/checks/clock_slew.tcl
+    else
+        misses=$((misses + 1))
+        echo "checks: clock_slew_just_under -> no worst slew in $logs/clock_slew_final.log"
+    fi
     { cat constraints/csip_func.sdc; echo "set_max_transition -clock_path -rise 5 [get_clocks clk]"; } >"$inputs/csip_func_slew5.sdc"
     check_case clock_slew_tight bad "$slew_over" \
         env $layout_env CHECK_SDC="$inputs/csip_func_slew5.sdc" $openroad_run flow/checks/clock_slew.tcl
+
+    # The router's check of the routed database, and of a copy with two
+    # nets shorted on one M3 track
+    for plant in 0 1; do
+        if [ $plant -eq 0 ]; then name=route_check kind=good verdict='^CHECK PASS: router check'
+        else name=route_check_short kind=bad verdict='^CHECK FAIL: [0-9]+ router markers, e.g. Short M3'; fi
+        check_case $name $kind "$verdict" env CSIP_KIT="$kit" ROUTE_DB="$layout_dir/6_final.odb" ROUTE_PLANT=$plant \
+            ROUTE_REPORTS="$out/$name" $openroad_run tests/checks/route_markers.tcl
+    done
 
     # Floorplan: the placed database, and a copy with one macro moved down
     floorplan_env="CSIP_KIT=$kit CHECK_NETLIST=$synth_netlist"
