@@ -8,6 +8,7 @@ BACK_VIEWS = $(CSIP_BUILD)/handoff
 BACK_SHIFT_SDC := constraints/csip_shift.sdc
 BACK_FINAL = $(CSIP_BUILD)/6_final
 BACK_OUTPUTS = $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.gds $(1)/6_final.spef $(1)/layout_final.png
+BACK_COMMON := flow/back_common.tcl
 BACK_ENV = CSIP_KIT=$(CSIP_KIT_DIR) CSIP_THREADS=$(FLOW_THREADS) CSIP_SDC=$(CSIP_SDC) CSIP_SCAN_FREE=1 CSIP_REPORTS=$(REPORTS)
 
 # Detailed routing starts only if setup at global route is within this
@@ -18,28 +19,36 @@ GRT_SETUP_FLOOR ?= -50
     check-clock-slew check-scan check-cells-final
 
 cts: place
-	$(call openroad_stage,cts,cts.tcl,$(BACK_PLACED),$(CSIP_BUILD)/4_cts.odb,$(CSIP_SDC) flow/cts_regions.tcl,$(BACK_ENV))
+	$(call openroad_stage,cts,cts.tcl,$(BACK_PLACED),$(CSIP_BUILD)/4_cts.odb,$(CSIP_SDC) flow/cts_regions.tcl $(BACK_COMMON),$(BACK_ENV))
 	@grep -v '^sram' $(REPORTS)/cts.txt
 
+# Detailed routing, then the router's own check of the whole database in
+# a session of its own
 route: cts
-	$(call openroad_stage,route,route.tcl,$(CSIP_BUILD)/4_cts.odb,$(CSIP_BUILD)/5_route.odb,$(CSIP_SDC),$(BACK_ENV) CSIP_GRT_SETUP_FLOOR=$(GRT_SETUP_FLOOR))
-	@cat $(REPORTS)/route.txt
+	@$(STAGE) $(STAMPS)/route.stamp $(LOGS)/route.log flow/route.tcl flow/route_check.tcl $(BACK_COMMON) $(FLOW_COMMON) \
+	    $(KIT_STAMP) $(CSIP_SDC) $(CSIP_BUILD)/4_cts.odb -- $(CSIP_BUILD)/5_route.odb -- \
+	    bash -c 'env $(BACK_ENV) CSIP_DB_IN=$(CSIP_BUILD)/4_cts.odb CSIP_DB_OUT=$(CSIP_BUILD)/5_route.odb \
+	        CSIP_GRT_SETUP_FLOOR=$(GRT_SETUP_FLOOR) $(OPENROAD_RUN) flow/route.tcl && \
+	    env $(BACK_ENV) CSIP_DB_OUT=$(CSIP_BUILD)/5_route.odb CSIP_CHECK_NAME=route $(OPENROAD_RUN) flow/route_check.tcl'
+	@cat $(REPORTS)/route.txt $(REPORTS)/route_check.txt
 
 # The routed views before the ECO stay in routed/ as the ECO's start.
 final: route
-	@$(STAGE) $(STAMPS)/final.stamp $(LOGS)/final.log flow/final.tcl $(FLOW_COMMON) $(KIT_STAMP) \
+	@$(STAGE) $(STAMPS)/final.stamp $(LOGS)/final.log flow/final.tcl $(BACK_COMMON) $(FLOW_COMMON) $(KIT_STAMP) \
 	    $(CSIP_BUILD)/5_route.odb $(CSIP_SDC) -- $(call BACK_OUTPUTS,$(BACK_ROUTED)) -- \
 	    env $(BACK_ENV) CSIP_REPORTS=$(REPORTS)/routed CSIP_DB_IN=$(CSIP_BUILD)/5_route.odb CSIP_OUT=$(BACK_ROUTED) \
 	    $(OPENROAD_RUN) flow/final.tcl
 	@cat $(REPORTS)/routed/final.txt
 
+# ECO rounds, each on the extraction of the one before, until a round
+# finds nothing to repair, then fill and the final views
+ECO_ROUNDS ?= 3
 eco: final
-	@$(STAGE) $(STAMPS)/eco.stamp $(LOGS)/eco.log flow/eco.tcl flow/eco_clock.tcl flow/final.tcl $(FLOW_COMMON) $(KIT_STAMP) \
+	@$(STAGE) $(STAMPS)/eco.stamp $(LOGS)/eco.log flow/eco_rounds.sh flow/eco.tcl flow/eco_clock.tcl flow/route_check.tcl \
+	    flow/final.tcl $(BACK_COMMON) $(FLOW_COMMON) $(KIT_STAMP) \
 	    $(BACK_ROUTED)/6_final.odb $(BACK_ROUTED)/6_final.spef $(CSIP_SDC) -- $(call BACK_OUTPUTS,$(CSIP_BUILD)) -- \
-	    bash -c 'env $(BACK_ENV) CSIP_DB_IN=$(BACK_ROUTED)/6_final.odb CSIP_SPEF=$(BACK_ROUTED)/6_final.spef \
-	        CSIP_DB_OUT=$(CSIP_BUILD)/6_eco.odb $(OPENROAD_RUN) flow/eco.tcl && \
-	    env $(BACK_ENV) CSIP_DB_IN=$(CSIP_BUILD)/6_eco.odb CSIP_OUT=$(CSIP_BUILD) $(OPENROAD_RUN) flow/final.tcl'
-	@cat $(REPORTS)/eco.txt $(REPORTS)/final.txt
+	    env $(BACK_ENV) bash flow/eco_rounds.sh $(CSIP_BUILD) $(REPORTS) $(ECO_ROUNDS) $(OPENROAD_RUN)
+	@cat $(REPORTS)/eco_*.txt $(REPORTS)/final.txt
 
 # Hand-off views
 include flow/handoff.mk

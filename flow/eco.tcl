@@ -1,33 +1,7 @@
 # Timing ECO on the routed database: setup, hold and slew misses left
 # after extraction, repaired and rerouted in place
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] back_common.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
-
-proc back_slacks {corner} {
-    set scene [sta::find_scene $corner]
-    set slacks {}
-    foreach side {max min} {
-        lappend slacks [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    return $slacks
-}
-
-proc back_electrical {} {
-    tee -quiet -variable log {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    return [regexp -all {VIOLATED} $log]
-}
-
-proc back_timing {label} {
-    set lines {}
-    foreach corner {ss ff} {
-        lappend lines [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-            $label $corner {*}[back_slacks $corner]]
-    }
-    lappend lines "$label: [back_electrical] slew, capacitance and fanout violations"
-    puts [join $lines \n]
-    return $lines
-}
 
 # Each instance's master and place, to find what the repair touched
 proc back_snapshot {block} {
@@ -94,25 +68,8 @@ proc back_touch_nets {name inst} {
     }
 }
 
-set db_in [csip_env CSIP_DB_IN]
-if {![file readable $db_in]} {
-    csip_fail "cannot read $db_in"
-}
-read_db $db_in
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
-    foreach lib [lsort [glob $csip_kit/lib/asap7sc7p5t_*_${tag}_nldm_*.lib]] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $csip_platform/lib/NLDM/$::csip(macro_master).lib
-}
+back_open [csip_env CSIP_DB_IN]
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-csip_read_sdc [csip_env CSIP_SDC]
-set_propagated_clock [all_clocks]
-source $csip_platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $csip(min_routing_layer)-$csip(max_routing_layer) -clock M4-$csip(max_routing_layer)
 set spef [csip_env CSIP_SPEF]
 foreach corner {ss ff} {
     read_spef -corner $corner $spef
@@ -181,30 +138,46 @@ proc back_unbuffered_ports {} {
 
 set unbuffered [back_unbuffered_ports]
 lappend lines "eco start: $unbuffered ports without their own buffer"
+# Margins
 # Sign-off's own extraction read hold at the SRAM data inputs up to 8 ps
-# worse than this session's (run full1), so the ECO repairs to margins
-# and starts whenever a slack is inside them.
+# worse than this session's (run full1), so a round repairs to margins.
+# It starts only when a slack falls under a lower floor, since each round
+# reroutes and moves slack by a few ps either way.
 set eco_setup_margin 10
-set eco_hold_margin 12
-if {$setup_wns >= $eco_setup_margin && $ff_hold_wns >= $eco_hold_margin && $ss_hold_wns >= $eco_hold_margin \
-        && [back_electrical] == 0 && $unbuffered == 0 && ![llength $early_leaves] && !$late_srams} {
+set eco_hold_margin 14
+set eco_setup_floor 5
+set eco_hold_floor 10
+set round [csip_env CSIP_ECO_ROUND 1]
+
+# Clock corrections come first, in a round of their own. The repair has
+# no wire on a net that a delay stage splits, so in run f1 seven stages
+# added 5 to 13 ps more capture delay once routed than the hold repair had
+# seen, and fast-corner hold fell from 12.0 to 3.8 ps. The next round
+# repairs timing on the extraction of the corrected tree.
+set clock_round [expr {$round == 1 && ([llength $early_leaves] || $late_srams)}]
+set timing_round [expr {$setup_wns < $eco_setup_floor || $ff_hold_wns < $eco_hold_floor \
+    || $ss_hold_wns < $eco_hold_floor || [back_electrical] || $unbuffered}]
+if {!$clock_round && !$timing_round} {
     lappend lines "eco: nothing to repair"
 } else {
-    # Repair with the extracted parasitics, then place the new cells
     remove_fillers
     set before [back_snapshot $block]
     global_route -start_incremental
-    set clock_delays [eco_delay_leaves $early_leaves BUFx2_ASAP7_75t_L]
-    lassign [eco_sram_leads ss] sram_mean sram_leads
-    set sram_swaps [eco_sram_speed_up $sram_leads $sram_mean ss $eco_sram_lead]
-    lappend lines "eco: $clock_delays clock delay buffers at [llength $early_leaves] leaves"
-    lappend lines "eco: $sram_swaps SRAM clock chain buffers made SLVT"
-    if {$unbuffered} {
-        buffer_ports -inputs -outputs
+    if {$clock_round} {
+        set clock_delays [eco_delay_leaves $early_leaves BUFx2_ASAP7_75t_L]
+        lassign [eco_sram_leads ss] sram_mean sram_leads
+        set sram_swaps [eco_sram_speed_up $sram_leads $sram_mean ss $eco_sram_lead]
+        lappend lines "eco: clock corrections only, timing is repaired on their extraction"
+        lappend lines "eco: $clock_delays clock delay buffers at [llength $early_leaves] leaves"
+        lappend lines "eco: $sram_swaps SRAM clock chain buffers made SLVT"
+    } else {
+        if {$unbuffered} {
+            buffer_ports -inputs -outputs
+        }
+        repair_design -slew_margin 5 -cap_margin 5
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+        repair_timing -hold -hold_margin $eco_hold_margin -verbose
     }
-    repair_design -slew_margin 5 -cap_margin 5
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
     # Only new and resized cells move in legalization.
     foreach inst [$block getInsts] {
@@ -295,7 +268,7 @@ if {$setup_wns >= $eco_setup_margin && $ff_hold_wns >= $eco_hold_margin && $ss_h
     lappend lines {*}[back_timing "eco estimate"]
 }
 
-set channel [open $reports/eco.txt w]
+set channel [open $reports/eco_$round.txt w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
