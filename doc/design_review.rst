@@ -85,8 +85,8 @@ First round
        compared synthesized cells with placed instances.
      - medium
      - A placed estimate for each allowed ``LANES``, from the first synthesis at four lanes. The
-       specification plans 109,000 placed cells within 10%, derived from run s1 (section Planned
-       size).
+       specification plans 109,000 placed cells within 10%, derived from sign-off run so1
+       (section Planned size).
      - synthesis runs s1 and s2 (runs, First synthesis and the lane count). Run f1 placed
        109,738 cells, inside the band (own placed-size check).
    * - R10

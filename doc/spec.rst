@@ -364,7 +364,7 @@ Planned size
 
 The plan is now 109,000 placed cells at ``LANES`` = 2, and the project's placed-size check holds
 the final netlist to within 10% of it (98,100 to 119,900). The figure comes from the frozen RTL
-(see RTL freeze) built from a clean checkout in the sign-off run s1 of the runs table. A placed
+(see RTL freeze) built from a clean checkout in the sign-off run so1 of the runs table. A placed
 cell is counted as the sign-off's placed_cells figure counts it: every standard-cell instance of
 the final netlist, with the buffers of repair, the clock tree and hold fixing, but without the 24
 macros and without fill, decap, tap and end-cap cells.
@@ -374,8 +374,8 @@ macros and without fill, decap, tap and end-cap cells.
 
    * - unit
      - estimated (plan)
-     - synthesized (sign-off s1)
-     - placed (sign-off s1)
+     - synthesized (sign-off so1)
+     - placed (sign-off so1)
    * - lane 0
      - 11,000
      - 23,135
@@ -425,7 +425,7 @@ and s4).
 .. list-table::
    :header-rows: 1
 
-   * - from synthesis to the final netlist (run s1)
+   * - from synthesis to the final netlist (run so1)
      - cells
    * - synthesized netlist
      - 101,789
@@ -444,7 +444,7 @@ and s4).
    * - final netlist
      - 108,983
 
-Stage by stage, run s1 had 101,959 cells after detailed placement, 107,490 after the clock tree
+Stage by stage, run so1 had 101,959 cells after detailed placement, 107,490 after the clock tree
 and its repair, 107,589 after routing and 108,983 after the ECO. So repair costs about 0.5% net,
 the clock tree about 1% and hold fixing about 6%. The closing run f1, built from the RTL in which no
 two registers hold one value and with the tree of run c4, had 101,314 cells after detailed
@@ -454,7 +454,7 @@ above the plan.
 Hold buffers are the largest addition and the least settled one. The plan expected them at the SRAM
 inputs, and the SRAM branches of the tree cut those to 103. Instead they went to the scan paths,
 where a flop drives the next one in its chain through almost no logic, so the spread of the ``clk``
-tree (73.8 ps at SS and 58.8 ps at FF in run s1) takes the whole hold margin. A better balanced
+tree (73.8 ps at SS and 58.8 ps at FF in run so1) takes the whole hold margin. A better balanced
 tree would remove some of them, and even without all 3,835 the count (about 105,100) would stay
 inside the 10% band. The band also covers the tens of cells that small RTL changes move, and it
 excludes every other lane count, since four lanes would place about 150,000 cells. In run f1 the
@@ -523,6 +523,53 @@ macro and the setup of its flop, plus the 30 ps by which the macro clock arrives
 that rest on the SRAM view are estimates. Crossings between the clocks and the paths from the
 reset inputs are bounded by ``set_max_delay`` of one ``clk`` period with no hold check, because
 every one of them ends in a synchronizer or a held handshake word.
+
+Builds do not repeat exactly, even at one thread count. A rebuild of release 1.0 (commit 8c7ff7a)
+from a clean clone at eight threads gave run f1's figures at every stage through the repair on
+global routes. Detailed routing was the first stage to differ: setup at SS after routing was
++31.0 ps against f1's +35.7 ps, the ECO put in 22 clock delay buffers against 47, and the final
+hold at FF was +4.1 ps against +3.8 ps. The rebuild also ended with one routing marker (corner
+spacing on M3) that f1 did not have. Closure is therefore held with margins (the ECO repairs to
+10 ps of setup and 14 ps of hold), not by building a run again until it passes.
+
+Transition limits
+-----------------
+
+Both mode constraints set two transition limits on the paths of ``clk`` and ``pclk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - limit
+     - where it is met
+   * - clock network: every pin of buffers, gates and registers on a clock
+     - 60 ps
+     - the tree stage, built at SS
+   * - data
+     - 160 ps
+     - repair in every stage from placement on
+
+The kit's delay tables (every ASAP7 standard-cell library that we use, at SS, TT and FF) are
+indexed at input transitions of 5, 10, 20, 40, 80, 160 and 320 ps, and their default maximum
+transition is 320 ps. The data limit is 160 ps, the last index point below that edge, so no delay
+is read from the tables' widest step (160 to 320 ps) or beyond it. That is 13.8% of the ``clk``
+period and inside the 227 ps default maximum transition of the fakeram_256x64 view. For ``pclk``
+(10 ns) the tables bind and not the period, so it gets the same 160 ps.
+
+The clock limit keeps the 60 ps that the plan set for the ``clk`` tree at SS, and sign-off's
+clocks check holds clock pins to 60 ps at TT as well. The other customary bounds are looser: 10%
+of the ``clk`` period would be 116 ps, and the next table point, 80 ps, lies above 60 ps. One
+limit of 60 ps therefore stands for both clocks.
+
+Run f1 was built before these limits stood in the constraints. Measured against them on its final
+layout at SS, 25 clock-network pins were over 60 ps, the worst 109.9 ps at the input of a region
+buffer driven from the top of the tree, where the nets run 130 to 190 um to 3 to 7 loads. 21,509
+data input pins on 1,301 nets were over 160 ps, the worst 298.6 ps, mostly behind BUFx2 fanout
+buffers driving 25 to 48 loads. The tree stage now widens the long clock nets (section
+Floorplan, power and clock tree), and repair brings the data nets to 160 ps. The project's
+clock-path slew check measures every clock-network pin of the final layout at SS, TT and FF in
+both modes against the constraint's limit, and ``make signoff`` fails where one is over.
 
 Floorplan, power and clock tree
 -------------------------------
@@ -601,7 +648,7 @@ sign-off goal on the die area holds the die to at most 54,050 um².
 
 Scan flops are larger than the flops of the synthesized netlist, and taps, end caps and the
 buffers of repair and hold fixing come later, so the placed utilization is higher than the
-starting one (59.6% in run s1, counting cells, taps and macros). The outline is never grown for
+starting one (59.6% in run so1, counting cells, taps and macros). The outline is never grown for
 them.
 
 Macros, power and clock tree
@@ -622,15 +669,22 @@ coefficient pins. The lanes sit in the channels beside their weight and history 
 Signals route on M1 to M7. The grid has VDD and VSS rails on M1 and M2, straps on M5, M6 and M7,
 and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The static drop must stay
 within 3% per rail with each SRAM counted at 3 mW, 72 mW for the 24 macros. Sign-off read 1.14%
-(8.0 mV) on VDD and 1.06% on VSS in run s1 with the strap pitches of the floorplan description.
+(8.0 mV) on VDD and 1.06% on VSS in run so1 with the strap pitches of the floorplan description.
 
-The ``clk`` tree is built at SS to the clock slew limit of 60 ps. A BUFx24 stands at each clock
-pin, so that the port's driver sees one short net. Every clock gate whose registers spread over
-more than about 50 um is copied once for each region of its registers, and the ungated registers
-are split into regions behind buffers of their own. Gates with a subtree are x4 SLVT cells and
-the tree buffers are SLVT, which takes about a seventh off each stage at SS. The builder does not
-balance the branches of different gates against each other, so after the tree every leaf net that
-arrives early gets BUFx2 delay stages ahead of its driver, up to the latest leaf of the clock.
+The ``clk`` tree is built at SS to the 60 ps clock-path limit (section Transition limits). A
+BUFx24 stands at each clock pin, so that the port's driver sees one short net. Every clock gate
+whose registers spread over more than about 50 um is copied once for each region of its
+registers, and the ungated registers are split into regions behind buffers of their own. Gates
+with a subtree are x4 SLVT cells and the tree buffers are SLVT, which takes about a seventh off
+each stage at SS. Every clock net whose loads see more than 45 ps on global routes then gets a
+wider wire (twice the M4 width at 0.08 um spacing, then four and six times for a net still over),
+and its SLVT driver becomes a BUFx16f. That leaves 15 ps of the limit to detailed routing. We tried
+repeaters first, on placement trials from run f1's placed database: they cut the worst net from
+140.6 ps to 45 ps on global routes but delayed the latest register from 406.3 to 523.6 ps, over
+the 400 ps insertion limit, whereas two widths took the worst net to 71.5 ps and the latest register
+down to 390.4 ps. The builder does not balance the branches of different gates against each other,
+so after that every leaf net that arrives early gets BUFx2 delay stages ahead of its driver, up to
+the latest leaf of the clock, measured on global routes.
 
 Each SRAM clock pin is 25 fF, so the macros get a branch of their own with a strong leaf buffer a
 few um from each pin, arriving about 30 ps before the register leaves. The branch lengths are set
@@ -641,7 +695,7 @@ The flow's own checks hold each SRAM clock pin to 60 ps of slew and to 10 to 50 
 register mean, the ``clk`` skew at the registers to 58 ps (5% of the period) and the insertion to
 400 ps. With 5% OCV the insertion costs up to 20 ps on each side of a path that shares little of
 the tree. Port registers stay near the tree's mean arrival, as the port skew check requires. The
-run records give the tree's measured arrivals and spread. In run s1, whose tree had no regions and
+run records give the tree's measured arrivals and spread. In run so1, whose tree had no regions and
 no leaf balance, the ``clk`` skew (73.8 ps at SS) and eight SRAM clock pins at SS missed these
 limits. Run f1, with the regional gates, the leaf balance and the ECO's clock corrections, met
 every one of them. Its ``clk`` skew was 50.0 ps at SS and 39.8 ps at FF, the longest insertion

@@ -3,7 +3,7 @@ Clock tree c2 and trials on it
 
 Runs p3, c2 and c3 start from the frozen RTL (commit 1d93f5a, with the lane's stage registers
 renamed). Placement p3 and tree c2 are ``make place`` and ``flow/cts.tcl`` at that commit. The
-clean-checkout run s1 built the same placement and tree again at eight threads and printed the
+clean-checkout run so1 built the same placement and tree again at eight threads and printed the
 same figures.
 
 Placement and tree

@@ -1,7 +1,7 @@
 Clock tree c4: regional gates and leaf balance
 ==============================================
 
-Tree c2 spread the ``clk`` registers over 73.8 ps at SS after routing (run s1), with insertion up
+Tree c2 spread the ``clk`` registers over 73.8 ps at SS after routing (run so1), with insertion up
 to 427.4 ps, against the specification's 58 ps and 400 ps. Most of the spread lay inside two
 wide branches, the delay DFT's clock gate (3,338 registers over 190 um) and the ungated
 registers (785), and 8 of 24 SRAM clock pins ended under the 10 ps lead because their chains were
@@ -13,7 +13,7 @@ clock-tree check measures.
 Trials
 ------
 
-t2 and t3 ran on the placement of run s1 (frozen RTL); c4 and its variant ran on the placement of
+t2 and t3 ran on the placement of run so1 (frozen RTL); c4 and its variant ran on the placement of
 the shared-register RTL (commit 4b5b956, the placement that the closing run f1 rebuilds).
 
 .. list-table::
@@ -27,7 +27,7 @@ the shared-register RTL (commit 4b5b956, the placement that the closing run f1 r
      - setup SS (ps)
      - hold buffers
    * - c2
-     - tree of run s1
+     - tree of run so1
      - 79.2 / 60.3
      - 458.5 / 497.8
      - 4.0–34.6 / 17.7–37.9

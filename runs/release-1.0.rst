@@ -48,6 +48,53 @@ hand-off views, the own checks and the sign-off run took about 35 minutes, and t
 28 alongside them. From the clone to the verdict the run took about 4 hours 30 minutes of wall
 time at eight threads.
 
+Rebuild
+-------
+
+A later rebuild of commit 8c7ff7a, ``make signoff THREADS=8`` in a fresh clone with nothing
+stopped, took 4 hours 14 minutes and ended on one routing marker:
+
+::
+
+    SIGNOFF FAIL csip (not signed off): 27 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  routing      5 of 6 items passed, 2076 s
+            fail rules/Corner_Spacing/M3: 1 in build/signoff/csip/routing/violations.txt: _003097_ and net4277 at 144.171 100.377 um
+    signoff: own checks exit 0 (reports in build/csip/reports/own), sign-off run exit 1
+
+Every stage through the repair on global routes gave f1's figures: 109,755 instances and 58.2%
+after detailed placement, +0.7 ps of setup, and after the repair on global routes +4.5 ps of setup
+and +17.3 ps of hold at SS, +199.9 ps and +4.9 ps at FF. The detailed route was the first stage to
+differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - f1
+     - rebuild
+   * - routed and extracted: setup at SS, hold at FF
+     - +35.7 ps, −21.2 ps
+     - +31.0 ps, −20.5 ps
+   * - placed cells after routing
+     - 108,120
+     - 108,110
+   * - ECO: clock delay buffers, hold buffers
+     - 47, 1,467
+     - 22, 1,287
+   * - final hold at FF
+     - +3.8 ps
+     - +4.1 ps
+   * - ``clk`` skew, longest insertion at SS
+     - 50.0 ps, 396.9 ps
+     - 47.1 ps, 391.1 ps
+   * - routing check of sign-off
+     - pass
+     - one Corner_Spacing marker on M3
+
+The release stays the database of run f1, which sign-off passed. Two builds of one commit at one
+thread count therefore need not give the same layout, and a pass of one of them is not a pass of
+the other.
+
 Not covered
 -----------
 

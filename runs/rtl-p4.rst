@@ -1,7 +1,7 @@
 RTL check and the shared registers (run p4)
 ===========================================
 
-The sign-off of run s1 left the rtl check open: 1,002 of 10,245 register next states and 124
+The sign-off of run so1 left the rtl check open: 1,002 of 10,245 register next states and 124
 history SRAM inputs of the final netlist differed from the RTL or were not proved, and 32 RTL
 registers had no partner. Run p4 is ``make place`` (eight threads) of commit a9b15f2 in the
 project checkout, and ``signoff run signoff/csip.toml --only rtl -D stage=stitched`` on its
@@ -10,7 +10,7 @@ globally placed and stitched database.
 Cause
 -----
 
-Reading ``points.txt`` of the s1 check and the synthesized netlist showed that every register
+Reading ``points.txt`` of the so1 check and the synthesized netlist showed that every register
 without a partner was one of two RTL registers holding the same value. Synthesis keeps one
 flop for both, under either name, and the rtl check compares the RTL's copies from different
 random start values. Lane 0's history read address was the worst case. ``rd_addr`` and
@@ -58,14 +58,14 @@ Result
             (g_lane[0].u_lane.prod_im[31], u_beam_dft.g_pol[0].im_by_cos[18], ... and 6 more)
 
 The two failures are the pending rows themselves, which were then removed. The check took
-194 s on the stitched database, against 1,412 s in s1. The bench, coverage and mutants pass on
+194 s on the stitched database, against 1,412 s in so1. The bench, coverage and mutants pass on
 the new RTL (``make bench``: 13 of 13 bench items, coverage 3 of 3, mutants pass).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - s1 (commit 3d443a5)
+     - so1 (commit 3d443a5)
      - p4 (commit a9b15f2)
    * - register next states not proved
      - 1,002 of 10,245

@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow. Figures come from the tool's own reports of that run. Timing
-before placement is an unplaced check with ideal clocks at SS.
+Each row is one run of the flow, and every run has a name of its own. The sign-off runs so1 and
+so2 are called s1 and s2 in the commits up to release 1.0, where those names also belong to the
+first two synthesis runs. Figures come from the tool's own reports of that run. Timing before
+placement is an unplaced check with ideal clocks at SS.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +149,7 @@ before placement is an unplaced check with ideal clocks at SS.
      - n/a
      - see record
      - cts-c2
-   * - s1 route
+   * - so1 route
      - 3d443a5
      - clean checkout: placement p3, tree c2, detailed route, extracted
      - +19.9
@@ -156,8 +158,8 @@ before placement is an unplaced check with ideal clocks at SS.
      - 0
      - 0 (router)
      - see record
-     - signoff-s1
-   * - s1
+     - signoff-so1
+   * - so1
      - 3d443a5, ECO 366c405
      - clean checkout: ECO (1,285 hold buffers), final views, own checks, sign-off
      - +20.5
@@ -166,17 +168,17 @@ before placement is an unplaced check with ideal clocks at SS.
      - 0
      - 0 (router), 0 judged DRC
      - 13,904
-     - signoff-s1
-   * - s2
+     - signoff-so1
+   * - so2
      - 1c600cf
-     - sign-off again on s1's database with the pending list updated (``SIGNOFF OPEN``, rtl open)
+     - sign-off again on so1's database with the pending list updated (``SIGNOFF OPEN``, rtl open)
      - +20.5
      - 0
      - +9.3 (FF)
      - 0
      - 0 (router), 0 judged DRC
      - 13,904
-     - signoff-s1
+     - signoff-so1
    * - p4
      - a9b15f2
      - detailed placement of the RTL with shared registers; rtl check on its stitched database passes

@@ -34,10 +34,11 @@ the routed views.
 Tree and routing
 ----------------
 
-The tree stage gave the figures of trial c4 again, to the tenth of a ps (the runs repeat at a
-fixed thread count). Global routing had no overflow, with M2 at 34.5% and M3 at 32.1% of their
-resources. Repair on global-route parasitics took setup from −39.4 ps to +4.5 ps at SS, and the
-router finished with 0 violations. The routed database, extracted:
+The tree stage gave the figures of trial c4 again, to the tenth of a ps. A later rebuild of
+release 1.0 matched f1 that way up to the repair on global routes, and differed from detailed
+routing on (Release 1.0, section Rebuild). Global routing had no overflow, with M2 at 34.5% and M3
+at 32.1% of their resources. Repair on global-route parasitics took setup from −39.4 ps to +4.5 ps
+at SS, and the router finished with 0 violations. The routed database, extracted:
 
 ::
 
@@ -177,7 +178,7 @@ Before and after
    :header-rows: 1
 
    * - figure
-     - s1
+     - so1
      - f1
    * - setup WNS at SS (final, extracted)
      - +20.5 ps
@@ -207,9 +208,12 @@ Before and after
 Not run or not checked
 ----------------------
 
-The lock check is not applicable in a clean clone, because no locked folder stands beside it.
-The clock-path slew check has no limit to measure, since neither SDC sets one; a copy of the SDCs
-with 60 ps on the clock paths found 86 pins over at SS in run s1, all of them tree-buffer inputs
-or the ``clk`` port, and f1 was not measured against it. The insertion of 396.9 ps leaves 3.1 ps
-of the 400 ps limit. The ECO's clock step estimates the new delay buffers' wires until the final
-extraction, so its own figures (the ``eco estimate`` lines) are not the checked ones.
+The lock check is not applicable in a clean clone, because no locked folder stands beside it. The
+clock-path slew check had no limit to measure, since neither SDC set one in this run. A copy of
+the SDCs with 60 ps on the clock paths found 86 pins over at SS in run so1, all of them
+tree-buffer inputs or the ``clk`` port. Measured later against the limits that the constraints
+now set, f1's final layout had 25 clock-network pins over 60 ps at SS (worst 109.9 ps) and 21,509
+data input pins over 160 ps (worst 298.6 ps), which the specification's section Transition
+limits explains. The insertion of 396.9 ps leaves 3.1 ps of the 400 ps limit. The ECO's clock step
+estimates the new delay buffers' wires until the final extraction, so its own figures (the
+``eco estimate`` lines) are not the checked ones.

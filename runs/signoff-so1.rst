@@ -1,7 +1,7 @@
-Sign-off runs s1 and s2 from a clean checkout
-=============================================
+Sign-off runs so1 and so2 from a clean checkout
+===============================================
 
-Run s1 is ``make signoff THREADS=8`` in a fresh clone of main at commit 3d443a5 (frozen RTL of
+Run so1 is ``make signoff THREADS=8`` in a fresh clone of main at commit 3d443a5 (frozen RTL of
 1d93f5a), with an empty ``build/``. It built synthesis, placement (the same as p3), the tree (the
 same as c2), routing, the final views, the ECO, the hand-off views, the project's own checks and
 then ``signoff run signoff/csip.toml -j 8 --record``. Later commits were pulled into the same
@@ -9,8 +9,8 @@ clone while it ran, each before the stage that reads it: the ``[[retimed]]`` lis
 negative tests (bcac5e7) during routing, and two ECO fixes (fdac027, 366c405) after the ECO
 stage had stopped. ``make signoff`` was then started again; every stage up to the final routed
 views found its inputs unchanged by content and was reused, and the ECO and everything after it
-ran again. Run s2 is ``make signoff`` once more in that clone after the pending list was brought
-up to date (1c600cf), which reran the own checks and the whole sign-off on s1's database.
+ran again. Run so2 is ``make signoff`` once more in that clone after the pending list was brought
+up to date (1c600cf), which reran the own checks and the whole sign-off on so1's database.
 
 The ECO stage
 -------------
@@ -38,7 +38,7 @@ report path. With that fixed, the third run routed in about 40 minutes to 0 viol
     final: ff setup WNS 296.0 ps TNS 0.0 ps, hold WNS 9.3 ps TNS 0.0 ps
     final: 108983 placed cells besides fill, taps and macros
 
-Global routing of s1 (before the ECO) had no overflow:
+Global routing of so1 (before the ECO) had no overflow:
 
 ::
 
@@ -51,8 +51,8 @@ Global routing of s1 (before the ECO) had no overflow:
     M7             1017855          6049            0.59%             0 /  0 /  0
     Total          6285466       1029589           16.38%             0 /  0 /  0
 
-Sign-off of s1
---------------
+Sign-off of so1
+---------------
 
 ::
 
@@ -86,7 +86,7 @@ passes in the project checkout. DRC ran on 112 of the die's 560 windows and judg
 survivor, the weight clear's address permutation that earlier runs also left
 (``rtl/csip_lane.v:267``, ``clear_addr[3]`` inverted in the clear's address multiplexer).
 
-The figures that s1 wrote to ``runs/signoff.csv``:
+The figures that so1 wrote to ``runs/signoff.csv``:
 
 ::
 
@@ -127,8 +127,8 @@ pin. The launch clock arrives at 449.6 ps through the ungated registers' tree an
 clock at 375.6 ps through the delay DFT's gate (OCV included), so the tree's spread between
 those two branches costs this path 74 ps.
 
-The project's own checks on s1
-------------------------------
+The project's own checks on so1
+-------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ The project's own checks on s1
    * - scan shift
      - pass: 16 chains (15 of 676 or 677 flops on ``clk``, one of 84 on ``pclk``), 12,485 bits, 0 errors
    * - approved cells, final database
-     - pass: 108,983 cells, 589,413 physical-only (fill, taps), 24 macros, none outside the list; run by hand (``make check-cells CHECK_DB=build/csip/6_final.odb``), since ``check-own`` gained this check after s1
+     - pass: 108,983 cells, 589,413 physical-only (fill, taps), 24 macros, none outside the list; run by hand (``make check-cells CHECK_DB=build/csip/6_final.odb``), since ``check-own`` gained this check after so1
 
 The SRAM branch lengths were set on placement parasitics in the tree stage, and routing moved
 the pins' arrivals by up to 35 ps against the register mean. Sign-off's own hold check at the
@@ -165,8 +165,8 @@ slew, from the SDC's BUFx2 driving cell, which a 60 ps clock-path limit in the S
 The SLVT share counts fill, tap and decap cells in its total while the placed-size check leaves
 them out; no written netlist holds them today, so the figures above are not affected.
 
-Sign-off of s2
---------------
+Sign-off of so2
+---------------
 
 With the stale rows gone, the same database ended:
 
@@ -176,7 +176,7 @@ With the stale rows gone, the same database ended:
     antenna, rebuilt, levels, faults, record
 
 Slack (36 items), clocks (16), electrical (13), routing (6), DRC, LVS, power, IR drop,
-gatesim, equiv, crossings and the rest passed, with the same figures as s1. The rtl check is
+gatesim, equiv, crossings and the rest passed, with the same figures as so1. The rtl check is
 open on its two pending rows, with the same 1,002 registers and 124 SRAM inputs. Record was not
 applicable because the run wrote its figures to ``runs/signoff.csv`` (the file committed with
 this record, written by ``signoff run --record`` through ``make signoff``).

@@ -14,7 +14,8 @@ The picture is the routed layout of run f1 after its ECO (`flow/final.tcl` write
 `SIGNOFF PASS` with 27 checks passed in both modes (`func` and `shift`) at SS, TT and FF, and
 every one of the project's own checks passed, so the command exited 0. Its record is
 [runs/signoff-f1.rst](runs/signoff-f1.rst); the figures below come from commit 9adc7ed, on the
-database that commits fbc624e (tree and routing) and 4f9ef84 (ECO) built.
+database that commits fbc624e (tree and routing) and 4f9ef84 (ECO) built. A later rebuild of
+the same release ended `SIGNOFF FAIL` on one routing marker (see Releases).
 
 ## Targets and results
 
@@ -61,9 +62,12 @@ Open or thin, and written down:
 - Hold at FF has +3.8 ps, the thinnest slack of the run; the ECO's 12 ps hold margin did not
   survive its own rerouting there.
 - The `clk` insertion of 396.9 ps leaves 3.1 ps of the specification's 400 ps.
-- Neither SDC sets a clock-path slew limit (`set_max_transition -clock_path`), so the project's
-  clock-path slew check has nothing to measure. Sign-off's clocks check reads 34.1 ps at the
-  clock pins; tree-buffer inputs were over 60 ps in run s1 and were not measured in f1.
+- Run f1 was built before the SDCs set transition limits (60 ps on clock paths, 160 ps on data).
+  Measured against them on its final layout at SS, 25 clock-network pins were over 60 ps (worst
+  109.9 ps) and 21,509 data input pins over 160 ps (worst 298.6 ps). Sign-off's clocks check read
+  34.1 ps at the clock pins.
+- Builds do not repeat exactly. A rebuild of release 1.0 at the same thread count failed
+  sign-off's routing check on one marker (see Releases).
 - Figures that touch the SRAMs rest on their typical-only timing and power views, with the 10%
   derate, so they are estimates.
 - The lock check was not applicable in the clean clone of f1, since no locked folder stood beside
@@ -86,8 +90,10 @@ Verilog, ImageMagick's `convert` for the layout pictures, and Python 3.
 | `make test-checks` | each of the project's own checks on a bad input, which it must fail, and on a good one; `make test-checks-layout` adds the cases that need a routed database |
 
 Each stage reruns only when the content of its inputs or its command changed, so `THREADS`
-must stay the same between runs of one build (every recorded run used 8). Only `SIGNOFF PASS`
-from `signoff` signs the design off. Items that do not pass stand in `signoff/pending`, each with
+must stay the same between runs of one build (every recorded run used 8). The same thread count
+does not make two builds alike, though. The rebuild of release 1.0 gave f1's figures up to the
+repair on global routes and differed from the detailed route on. Only `SIGNOFF PASS` from
+`signoff` signs the design off. Items that do not pass stand in `signoff/pending`, each with
 its figure and reason.
 
 ## Hand-off folder
@@ -108,13 +114,24 @@ its figure and reason.
 The integration notes (`doc/integration.rst`) tell the chip team how to place and connect the
 block.
 
-## Release 1.0
+## Releases
+
+| release | commit | run | verdict | rebuild's verdict |
+|---|---|---|---|---|
+| 1.0 | 8c7ff7a | f1 | `SIGNOFF PASS` | `SIGNOFF FAIL` (routing, one Corner_Spacing marker on M3) |
 
 Release 1.0 is the database of run f1. `make signoff` from a clean checkout gave `SIGNOFF PASS`
 with every own check passing, `signoff run signoff/csip.toml --release` then passed on the same
 build (28 checks, the record check among them), and `make handoff` wrote every hand-off view.
 The stages that built it ran at commits fbc624e (tree and routing) and 4f9ef84 (ECO and hand-off),
 its own checks and sign-off at 9adc7ed. The record is [runs/release-1.0.rst](runs/release-1.0.rst).
+
+A later rebuild of 8c7ff7a, `make signoff THREADS=8` in a clean clone with nothing stopped (4 h
+14 min), ended `SIGNOFF FAIL`. It passed 27 checks and failed the routing check on one marker, a
+Corner_Spacing on M3 between `_003097_` and `net4277` at (144.171, 100.377) um. The rebuild gave
+f1's figures through the repair on global routes, and from the detailed route on it differed
+(setup at SS after routing +31.0 against +35.7 ps, 22 against 47 clock delay buffers in the ECO,
+final hold at FF +4.1 against +3.8 ps). Release 1.0 stays f1's database, which sign-off passed.
 
 ## Layout of the repository
 
