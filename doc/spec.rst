@@ -524,13 +524,17 @@ that rest on the SRAM view are estimates. Crossings between the clocks and the p
 reset inputs are bounded by ``set_max_delay`` of one ``clk`` period with no hold check, because
 every one of them ends in a synchronizer or a held handshake word.
 
-Builds do not repeat exactly, even at one thread count. A rebuild of release 1.0 (commit 8c7ff7a)
-from a clean clone at eight threads gave run f1's figures at every stage through the repair on
-global routes. Detailed routing was the first stage to differ: setup at SS after routing was
-+31.0 ps against f1's +35.7 ps, the ECO put in 22 clock delay buffers against 47, and the final
-hold at FF was +4.1 ps against +3.8 ps. The rebuild also ended with one routing marker (corner
-spacing on M3) that f1 did not have. Closure is therefore held with margins (the ECO repairs to
-10 ps of setup and 14 ps of hold), not by building a run again until it passes.
+Builds do not repeat exactly, even at one thread count. Run rb1 built release 1.0 (commit 8c7ff7a)
+again at eight threads. Compared stage by stage with run f1, the clock tree was the first stage
+whose output differed. Its last placement step mirrored one cell more in f1 (43,473 against 43,472
+from the same wirelength), and the databases differ from there on. The figures still agreed after
+the repair on global routes, to within 0.6 ps, although f1's repair inserted 38 hold buffers and
+rb1's 28. In another rebuild of the same commit, run through to sign-off, detailed routing was the
+first place where the figures parted. Setup at SS after routing was +31.0 ps against f1's +35.7 ps,
+the ECO put in 22 clock delay buffers against 47, and the final hold at FF was +4.1 ps against +3.8
+ps. That rebuild also ended with one routing marker (corner spacing on M3) that f1 did not have.
+Closure is therefore held with margins (the ECO repairs to 10 ps of setup and 14 ps of hold), not
+by building a run again until it passes.
 
 Transition limits
 -----------------

@@ -61,10 +61,13 @@ stopped, took 4 hours 14 minutes and ended on one routing marker:
             fail rules/Corner_Spacing/M3: 1 in build/signoff/csip/routing/violations.txt: _003097_ and net4277 at 144.171 100.377 um
     signoff: own checks exit 0 (reports in build/csip/reports/own), sign-off run exit 1
 
-Every stage through the repair on global routes gave f1's figures: 109,755 instances and 58.2%
-after detailed placement, +0.7 ps of setup, and after the repair on global routes +4.5 ps of setup
-and +17.3 ps of hold at SS, +199.9 ps and +4.9 ps at FF. The detailed route was the first stage to
-differ.
+Every stage through the repair on global routes gave f1's figures. Detailed placement gave 109,755
+instances, 58.2% utilization and +0.7 ps of setup, and the repair on global routes +4.5 ps of setup
+and +17.3 ps of hold at SS, +199.9 ps and +4.9 ps at FF. The detailed route was the first stage
+whose figures differed. Matching figures do not mean matching databases, though. In run rb1,
+another build of 8c7ff7a compared with f1 stage by stage, the clock tree's database already
+differed by one mirrored cell, and global routing and its repair differed from there on while their
+summary figures agreed within 0.6 ps (record repeat-rb1).
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow, and every run has a name of its own. The sign-off runs so1 and
 so2 are called s1 and s2 in the commits up to release 1.0, where those names also belong to the
 first two synthesis runs. Figures come from the tool's own reports of that run. Timing before
-placement is an unplaced check with ideal clocks at SS.
+placement is an unplaced check with ideal clocks at SS. The tree trials w1a to w1f stop before
+the leaf balance and were judged on clock figures alone, which their rows give under the stage
+reached.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +231,73 @@ placement is an unplaced check with ideal clocks at SS.
      - 0 (router), 0 judged DRC
      - 13,985
      - release-1.0
+   * - w1a
+     - trial on f1's placement
+     - tree trial before leaf balance, repeaters (BUFx12 SLVT) at each group's centre. Latest ``clk`` register 523.6 ps, worst clock net 45.2 ps (SS, global routes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cts-w1
+   * - w1b
+     - trial on f1's placement
+     - tree trial before leaf balance, repeaters halfway to each group's centre. Latest ``clk`` register 505.4 ps, worst clock net 47.9 ps (SS, global routes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cts-w1
+   * - w1c
+     - trial on f1's placement
+     - tree trial before leaf balance, repeaters aimed at 70 ps, one round. Latest ``clk`` register 464.5 ps, worst clock net 67.6 ps (SS, global routes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cts-w1
+   * - w1d
+     - trial on f1's placement
+     - tree trial before leaf balance, 12 clock nets on a 0.048 um wide rule. Latest ``clk`` register 401.0 ps, worst clock net 89.9 ps (SS, global routes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cts-w1
+   * - w1e
+     - trial on f1's placement
+     - tree trial before leaf balance, w1d with nets still over 45 ps widened to 0.096 um. Latest ``clk`` register 390.4 ps, worst clock net 71.5 ps (SS, global routes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cts-w1
+   * - w1f
+     - 0344e8c (tree script) on f1's placement
+     - tree trial before leaf balance, three widths and BUFx16f drivers. Latest ``clk`` register 369.5 ps, worst clock net 55.7 ps (SS, global routes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cts-w1
+   * - rb1
+     - 8c7ff7a
+     - second build of release 1.0 in a fresh clone, global route repaired
+     - +4.5 (global route)
+     - 0
+     - +17.3 (SS, global route)
+     - 0
+     - n/a
+     - n/a
+     - repeat-rb1

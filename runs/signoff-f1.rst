@@ -35,8 +35,9 @@ Tree and routing
 ----------------
 
 The tree stage gave the figures of trial c4 again, to the tenth of a ps. A later rebuild of
-release 1.0 matched f1 that way up to the repair on global routes, and differed from detailed
-routing on (Release 1.0, section Rebuild). Global routing had no overflow, with M2 at 34.5% and M3
+release 1.0 matched f1's figures up to the repair on global routes and differed from detailed
+routing on (Release 1.0, section Rebuild), though run rb1 found the databases already one mirrored
+cell apart after the tree (record repeat-rb1). Global routing had no overflow, with M2 at 34.5% and M3
 at 32.1% of their resources. Repair on global-route parasitics took setup from −39.4 ps to +4.5 ps
 at SS, and the router finished with 0 violations. The routed database, extracted:
 

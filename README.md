@@ -91,8 +91,10 @@ Verilog, ImageMagick's `convert` for the layout pictures, and Python 3.
 
 Each stage reruns only when the content of its inputs or its command changed, so `THREADS`
 must stay the same between runs of one build (every recorded run used 8). The same thread count
-does not make two builds alike, though. The rebuild of release 1.0 gave f1's figures up to the
-repair on global routes and differed from the detailed route on. Only `SIGNOFF PASS` from
+does not make two builds alike, though. Run rb1, a second build of release 1.0, wrote a clock-tree
+database that differs from f1's by one mirrored cell yet matched f1's figures through the repair on
+global routes, and in the full rebuild of release 1.0 the figures first parted at the detailed
+route. Only `SIGNOFF PASS` from
 `signoff` signs the design off. Items that do not pass stand in `signoff/pending`, each with
 its figure and reason.
 
@@ -129,8 +131,8 @@ its own checks and sign-off at 9adc7ed. The record is [runs/release-1.0.rst](run
 A later rebuild of 8c7ff7a, `make signoff THREADS=8` in a clean clone with nothing stopped (4 h
 14 min), ended `SIGNOFF FAIL`. It passed 27 checks and failed the routing check on one marker, a
 Corner_Spacing on M3 between `_003097_` and `net4277` at (144.171, 100.377) um. The rebuild gave
-f1's figures through the repair on global routes, and from the detailed route on it differed
-(setup at SS after routing +31.0 against +35.7 ps, 22 against 47 clock delay buffers in the ECO,
+f1's figures through the repair on global routes (though our own second build, run rb1, was one
+mirrored cell apart from f1 after the tree), and from the detailed route on it differed (setup at SS after routing +31.0 against +35.7 ps, 22 against 47 clock delay buffers in the ECO,
 final hold at FF +4.1 against +3.8 ps). Release 1.0 stays f1's database, which sign-off passed.
 
 ## Layout of the repository
