@@ -16,6 +16,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # tables' widest step or past it.
 set_max_transition -clock_path 60 [get_clocks {clk pclk}]
 set_max_transition -data_path 160 [get_clocks {clk pclk}]
+# The resizer reads only a limit on the design, so the data limit is set
+# there too; clock pins keep the tighter clock-path limit.
+set_max_transition 160 [current_design]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

@@ -14,6 +14,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # are the same.
 set_max_transition -clock_path 60 [get_clocks {clk pclk}]
 set_max_transition -data_path 160 [get_clocks {clk pclk}]
+set_max_transition 160 [current_design]
 
 # Shift mode holds every scan flop and clock gate in test.
 set_case_analysis 1 [get_ports scan_en]

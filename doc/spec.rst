@@ -554,6 +554,9 @@ Both mode constraints set two transition limits on the paths of ``clk`` and ``pc
      - 160 ps
      - repair in every stage from placement on
 
+The data limit is also set on the whole design, because the resizer reads only a limit set there.
+Clock pins keep the tighter clock-path limit.
+
 The kit's delay tables (every ASAP7 standard-cell library that we use, at SS, TT and FF) are
 indexed at input transitions of 5, 10, 20, 40, 80, 160 and 320 ps, and their default maximum
 transition is 320 ps. The data limit is 160 ps, the last index point below that edge, so no delay

@@ -258,6 +258,7 @@ foreach clock {clk pclk} {
             $clock $round [llength $leaves] [tcl::mathfunc::min {*}$means] $latest]
         set added 0
         global_route -start_incremental
+        estimate_parasitics -placement
         foreach leaf $leaves {
             lassign $leaf inst input mean
             set stages [expr {int(($latest - $leaf_tolerance / 2 - $mean) / $delay_step)}]
