@@ -66,9 +66,24 @@ proc back_slacks {corner} {
     return $slacks
 }
 
-proc back_electrical {} {
+# Slew, capacitance and fanout violators; with data set, only the pins off
+# the clock network, which repair_design can mend
+proc back_electrical {{data 0}} {
     tee -quiet -variable log {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    return [regexp -all {VIOLATED} $log]
+    set count 0
+    foreach line [split $log \n] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {$data} {
+            set pin [sta::find_pin [lindex $line 0]]
+            if {$pin ne "NULL" && [sta::is_clock $pin]} {
+                continue
+            }
+        }
+        incr count
+    }
+    return $count
 }
 
 proc back_timing {label} {
@@ -77,7 +92,7 @@ proc back_timing {label} {
         lappend lines [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
             $label $corner {*}[back_slacks $corner]]
     }
-    lappend lines "$label: [back_electrical] slew, capacitance and fanout violations"
+    lappend lines "$label: [back_electrical] slew, capacitance and fanout violations, [back_electrical 1] off the clock network"
     puts [join $lines \n]
     return $lines
 }

@@ -156,7 +156,7 @@ set round [csip_env CSIP_ECO_ROUND 1]
 # repairs timing on the extraction of the corrected tree.
 set clock_round [expr {$round == 1 && ([llength $early_leaves] || $late_srams)}]
 set timing_round [expr {$setup_wns < $eco_setup_floor || $ff_hold_wns < $eco_hold_floor \
-    || $ss_hold_wns < $eco_hold_floor || [back_electrical] || $unbuffered}]
+    || $ss_hold_wns < $eco_hold_floor || [back_electrical 1] || $unbuffered}]
 if {!$clock_round && !$timing_round} {
     lappend lines "eco: nothing to repair"
 } else {
