@@ -690,8 +690,10 @@ repeaters first, on placement trials from run f1's placed database: they cut the
 140.6 ps to 45 ps on global routes but delayed the latest register from 406.3 to 523.6 ps, over
 the 400 ps insertion limit, whereas two widths took the worst net to 71.5 ps and the latest register
 down to 390.4 ps. The builder does not balance the branches of different gates against each other,
-so after that every leaf net that arrives early gets BUFx2 delay stages ahead of its driver, up to
-the latest leaf of the clock, measured on global routes.
+so every leaf net that arrives early gets BUFx2 delay stages ahead of its driver, up to the latest
+leaf of the clock. The widening comes after that balance, because a buffer inserted on a widened
+net broke the global router's edge usage in later trials, and the ECO leaves alone a leaf that a
+widened net feeds.
 
 Each SRAM clock pin is 25 fF, so the macros get a branch of their own with a strong leaf buffer a
 few um from each pin, arriving about 30 ps before the register leaves. The branch lengths are set

@@ -216,23 +216,6 @@ set trunk_sinks [back_move_trunk_sinks]
 puts "Registers moved off trunk nets: $trunk_sinks"
 set_propagated_clock [all_clocks]
 
-# Clock slew
-# The builder's top levels drove clock gates and region buffers over up to
-# 190 um of wire, and run f1's routed tree read up to 110 ps at their
-# inputs at SS, against the 60 ps clock-path limit. Repeaters on those
-# nets cured the slew but put up to 100 ps on the latest register, so the
-# nets over the target on global routes get wider wires instead: twice
-# the M4 width at the wide-wire spacing, then four and six times. The target
-# leaves room for detailed routing.
-set clock_slew_target 45.0
-create_ndr -name clock_wide -width {M4:M7 0.048} -spacing {M4:M7 0.08}
-create_ndr -name clock_wider -width {M4:M7 0.096} -spacing {M4:M7 0.096}
-create_ndr -name clock_widest -width {M4:M7 0.144} -spacing {M4:M7 0.144}
-back_global_route
-set widened [back_clock_widen $clock_slew_target {clock_wide clock_wider clock_widest}]
-set clock_slews [back_clock_slews $clock_slew_target]
-puts "Clock nets widened: [join $widened { then }]; [llength $clock_slews] left over $clock_slew_target ps"
-
 # Leaf balance
 # The builder balances the branches of different gates only coarsely, so
 # leaf nets that are each tight within a few ps differed by up to 140 ps
@@ -241,8 +224,6 @@ puts "Clock nets widened: [join $widened { then }]; [llength $clock_slews] left 
 # ahead of its driver, about 22 ps each at SS, as many as fit below the
 # latest mean less half the tolerance. A buffer placed after the tree
 # needs no rebuild of it, and rounded down it never sets a new latest.
-# Arrivals are read on global routes, since the widened nets are faster
-# there than on placement parasitics.
 
 set leaf_tolerance 10.0
 set delay_master BUFx2_ASAP7_75t_L
@@ -257,8 +238,6 @@ foreach clock {clk pclk} {
         puts [format "Leaf balance %s round %d: %d leaves, means %.1f to %.1f ps" \
             $clock $round [llength $leaves] [tcl::mathfunc::min {*}$means] $latest]
         set added 0
-        global_route -start_incremental
-        estimate_parasitics -placement
         foreach leaf $leaves {
             lassign $leaf inst input mean
             set stages [expr {int(($latest - $leaf_tolerance / 2 - $mean) / $delay_step)}]
@@ -276,14 +255,33 @@ foreach clock {clk pclk} {
                 incr added
             }
         }
-        global_route -end_incremental -allow_congestion
-        estimate_parasitics -global_routing
+        estimate_parasitics -placement
         if {!$added} {
             break
         }
     }
 }
 puts "Leaf balance: $delay_buffers delay buffers"
+
+# Clock slew
+# The builder's top levels drove clock gates and region buffers over up to
+# 190 um of wire, and run f1's routed tree read up to 110 ps at their
+# inputs at SS, against the 60 ps clock-path limit. Repeaters on those
+# nets cured the slew but put up to 100 ps on the latest register, so the
+# nets over the target on global routes get wider wires instead: twice
+# the M4 width at the wide-wire spacing, then four and six times. The target
+# leaves room for detailed routing. It comes after the leaf balance: a
+# buffer inserted on a widened net left the global router's edge usage
+# broken (GRT-0228 in the next full route, trials w1h and w1i).
+set clock_slew_target 45.0
+create_ndr -name clock_wide -width {M4:M7 0.048} -spacing {M4:M7 0.08}
+create_ndr -name clock_wider -width {M4:M7 0.096} -spacing {M4:M7 0.096}
+create_ndr -name clock_widest -width {M4:M7 0.144} -spacing {M4:M7 0.144}
+back_global_route
+set widened [back_clock_widen $clock_slew_target {clock_wide clock_wider clock_widest}]
+set clock_slews [back_clock_slews $clock_slew_target]
+puts "Clock nets widened: [join $widened { then }]; [llength $clock_slews] left over $clock_slew_target ps"
+
 estimate_parasitics -placement
 
 # SRAM branch
