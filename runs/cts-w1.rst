@@ -46,7 +46,7 @@ Trials
      - w1a with each buffer halfway from the driver to its group's centre
      - 34 buffers
      - 308.8 to 505.4
-     - not recorded
+     - 1
      - 47.9
    * - w1c
      - w1b aimed at 70 ps, one round
@@ -68,7 +68,7 @@ Trials
      - 71.5
    * - w1f
      - three rules (0.048/0.08, 0.096/0.096 and 0.144/0.144 um), and an SLVT tree buffer that
-       drives a widened net becomes BUFx16f (committed flow)
+       drives a widened net becomes BUFx16f
      - none
      - 234.7 to 369.5
      - 6
@@ -102,6 +102,39 @@ In w1f the three rules widened 12, 9 and 6 nets in turn. Six nets were left over
 
 ``u_ingest.beat_clk`` is driven by a clock gate, which the stage does not resize. All six are
 under the 60 ps limit on global routes.
+
+Order of widening and leaf balance
+----------------------------------
+
+The first release 1.1 run with w1f's widening ahead of a leaf balance on global routes (trial w1g)
+stopped in the tree stage with ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum
+allowed. (440, 78) usage=65448 limit=3300`` in the full global route after the balance. Trials
+w1h to w1j, again from run f1's placed database with the tree stage's script at six or eight
+threads, found the cause in the order of the steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - steps
+     - full global route
+   * - w1h
+     - widening, then the leaf balance on placement parasitics
+     - GRT-0228 at (4, 53)
+   * - w1i
+     - w1h, with the rule taken off the 675 leaf delay nets that had copied it from the net they
+       split
+     - GRT-0228 at (440, 78)
+   * - w1j
+     - leaf balance first, then widening (the flow from commit 95ff79a)
+     - passes; ``clk`` 309.8 to 374.9 ps, worst clock net 62.5 ps (``delaynet_2_clk``)
+
+Widening alone followed by a full route also passed, with the worst net at 92.5, 68.8 and 61.7 ps
+after one, two and three rules. Those full-route figures are 6 to 11 ps higher than the incremental
+routes of w1e and w1f read, so the table above is the optimistic one. With the widening last, the
+``clk`` arrivals spread over 65 ps on global routes (w1j) against 47.7 ps in run f1's tree, since
+the widened branches get faster after the balance; the ECO's clock round corrects leaves more than
+48 ps early.
 
 Run f1 against the new limits
 -----------------------------

@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow, and every run has a name of its own. The sign-off runs so1 and
 so2 are called s1 and s2 in the commits up to release 1.0, where those names also belong to the
 first two synthesis runs. Figures come from the tool's own reports of that run. Timing before
-placement is an unplaced check with ideal clocks at SS. The tree trials w1a to w1f stop before
-the leaf balance and were judged on clock figures alone, which their rows give under the stage
+placement is an unplaced check with ideal clocks at SS. The tree trials w1a to w1j stop before
+or in the tree stage and were judged on clock figures alone, which their rows give under the stage
 reached.
 
 .. list-table::
@@ -284,6 +284,46 @@ reached.
    * - w1f
      - 0344e8c (tree script) on f1's placement
      - tree trial before leaf balance, three widths and BUFx16f drivers. Latest ``clk`` register 369.5 ps, worst clock net 55.7 ps (SS, global routes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cts-w1
+   * - w1g
+     - 7868b87 (first release 1.1 attempt)
+     - tree stage stopped: GRT-0228 in the full global route after widening and a leaf balance on global routes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cts-w1
+   * - w1h
+     - trial script on f1's placement
+     - widening, then leaf balance on placement parasitics; full global route stopped with GRT-0228
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cts-w1
+   * - w1i
+     - trial script on f1's placement
+     - w1h with the rule taken off 675 leaf delay nets; GRT-0228 again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cts-w1
+   * - w1j
+     - 95ff79a (tree script) on f1's placement
+     - leaf balance, then widening; full global route passes. ``clk`` 309.8 to 374.9 ps, worst clock net 62.5 ps (SS, global routes)
      - n/a
      - n/a
      - n/a
