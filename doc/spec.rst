@@ -549,7 +549,7 @@ Both mode constraints set two transition limits on the paths of ``clk`` and ``pc
      - where it is met
    * - clock network: every pin of buffers, gates and registers on a clock
      - 60 ps
-     - the tree stage, built at SS
+     - the tree stage, built at SS (not yet met, see below)
    * - data
      - 160 ps
      - repair in every stage from placement on
@@ -573,8 +573,9 @@ Run f1 was built before these limits stood in the constraints. Measured against 
 layout at SS, 25 clock-network pins were over 60 ps, the worst 109.9 ps at the input of a region
 buffer driven from the top of the tree, where the nets run 130 to 190 um to 3 to 7 loads. 21,509
 data input pins on 1,301 nets were over 160 ps, the worst 298.6 ps, mostly behind BUFx2 fanout
-buffers driving 25 to 48 loads. The tree stage now widens the long clock nets (section
-Floorplan, power and clock tree), and repair brings the data nets to 160 ps. The project's
+buffers driving 25 to 48 loads. Repair now brings the data nets to 160 ps. The tree does not yet
+meet the clock limit on its top-level nets (section Floorplan, power and clock tree), and that
+miss stands in the pending list. The project's
 clock-path slew check measures every clock-network pin of the final layout at SS, TT and FF in
 both modes against the constraint's limit, and ``make signoff`` fails where one is over.
 
@@ -678,22 +679,23 @@ and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The static 
 within 3% per rail with each SRAM counted at 3 mW, 72 mW for the 24 macros. Sign-off read 1.14%
 (8.0 mV) on VDD and 1.06% on VSS in run so1 with the strap pitches of the floorplan description.
 
-The ``clk`` tree is built at SS to the 60 ps clock-path limit (section Transition limits). A
+The ``clk`` tree is to be built at SS to the 60 ps clock-path limit (section Transition limits). A
 BUFx24 stands at each clock pin, so that the port's driver sees one short net. Every clock gate
 whose registers spread over more than about 50 um is copied once for each region of its
 registers, and the ungated registers are split into regions behind buffers of their own. Gates
 with a subtree are x4 SLVT cells and the tree buffers are SLVT, which takes about a seventh off
-each stage at SS. Every clock net whose loads see more than 45 ps on global routes then gets a
-wider wire (twice the M4 width at 0.08 um spacing, then four and six times for a net still over),
-and its SLVT driver becomes a BUFx16f. That leaves 15 ps of the limit to detailed routing. We tried
-repeaters first, on placement trials from run f1's placed database: they cut the worst net from
-140.6 ps to 45 ps on global routes but delayed the latest register from 406.3 to 523.6 ps, over
-the 400 ps insertion limit, whereas two widths took the worst net to 71.5 ps and the latest register
-down to 390.4 ps. The builder does not balance the branches of different gates against each other,
+each stage at SS. The builder does not balance the branches of different gates against each other,
 so every leaf net that arrives early gets BUFx2 delay stages ahead of its driver, up to the latest
-leaf of the clock. The widening comes after that balance, because a buffer inserted on a widened
-net broke the global router's edge usage in later trials, and the ECO leaves alone a leaf that a
-widened net feeds.
+leaf of the clock.
+
+The builder's top-level nets run 130 to 190 um to a few clock gates and region buffers, and their
+slew comes from the wire. Repeaters cut the worst of them from 140.6 ps to 45 ps on global routes
+but delayed the latest register from 406.3 to 523.6 ps, over the 400 ps insertion limit. Wider
+wires (non-default rules of two, four and six times the M4 width) took the worst to 61.7 ps and
+the latest register down to 374.9 ps. The global router's edge usage then broke
+(GRT-0228) whenever a widened net's pins changed before the next route, in the leaf balance and
+again in the SRAM branch corrections, so the flow of release 1.1 builds the tree without them and
+the top-level nets stay over the limit. The trials are recorded as tree trials w1.
 
 Each SRAM clock pin is 25 fF, so the macros get a branch of their own with a strong leaf buffer a
 few um from each pin, arriving about 30 ps before the register leaves. The branch lengths are set

@@ -230,44 +230,6 @@ proc back_clock_slews {target} {
     return [lsort -real -decreasing -index 1 $over]
 }
 
-# Clock slew by wire width
-# The slew on a long clock net is set by its wire, so a stronger driver
-# does little, and a repeater adds a stage to every register behind it.
-# A net whose loads see more than target ps gets the first wider rule,
-# and one still over gets the next; an SLVT tree buffer that drives it
-# becomes BUFx16f. Global routes are redone for the widened nets and read
-# again. Returns the nets widened under each rule.
-proc back_clock_widen {target rules} {
-    set block [ord::get_db_block]
-    set counts {}
-    foreach rule $rules {
-        set over [back_clock_slews $target]
-        puts [format "Clock slew before %s: %d nets over %.0f ps%s" $rule [llength $over] $target \
-            [expr {[llength $over] ? [format ", worst %.1f ps on %s" [lindex $over 0 1] [[lindex $over 0 0] getName]] : ""}]]
-        lappend counts [llength $over]
-        if {![llength $over]} {
-            continue
-        }
-        set ndr [$block findNonDefaultRule $rule]
-        set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-        global_route -start_incremental
-        foreach entry $over {
-            set net [lindex $entry 0]
-            set driver [back_driver $net]
-            if {$driver ne "" && [regexp {^BUFx(2|3|4|5|6f|8|10|12f?)_ASAP7_75t_SL$} [[[$driver getInst] getMaster] getName]]} {
-                [$driver getInst] swapMaster $strong
-            }
-            $net setNonDefaultRule $ndr
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental -allow_congestion
-        estimate_parasitics -global_routing
-    }
-    return $counts
-}
-
 # Router markers
 # A bare drt::check_drc reports false markers on the edges of its tiles,
 # which are seven gcells wide: 986 on run f1's final database, which

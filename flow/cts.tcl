@@ -263,25 +263,6 @@ foreach clock {clk pclk} {
 }
 puts "Leaf balance: $delay_buffers delay buffers"
 
-# Clock slew
-# The builder's top levels drove clock gates and region buffers over up to
-# 190 um of wire, and run f1's routed tree read up to 110 ps at their
-# inputs at SS, against the 60 ps clock-path limit. Repeaters on those
-# nets cured the slew but put up to 100 ps on the latest register, so the
-# nets over the target on global routes get wider wires instead: twice
-# the M4 width at the wide-wire spacing, then four and six times. The target
-# leaves room for detailed routing. It comes after the leaf balance: a
-# buffer inserted on a widened net left the global router's edge usage
-# broken (GRT-0228 in the next full route, trials w1h and w1i).
-set clock_slew_target 45.0
-create_ndr -name clock_wide -width {M4:M7 0.048} -spacing {M4:M7 0.08}
-create_ndr -name clock_wider -width {M4:M7 0.096} -spacing {M4:M7 0.096}
-create_ndr -name clock_widest -width {M4:M7 0.144} -spacing {M4:M7 0.144}
-back_global_route
-set widened [back_clock_widen $clock_slew_target {clock_wide clock_wider clock_widest}]
-set clock_slews [back_clock_slews $clock_slew_target]
-puts "Clock nets widened: [join $widened { then }]; [llength $clock_slews] left over $clock_slew_target ps"
-
 estimate_parasitics -placement
 
 # SRAM branch
@@ -541,9 +522,8 @@ csip_write [csip_env CSIP_DB_OUT]
 # Figures on global routes, after the database is written
 back_global_route
 set clock_slews [back_clock_slews 0.0]
-lappend lines [format "cts: grt worst clock pin slew %.1f ps on %s, %d clock nets over %.0f ps" \
-    [lindex $clock_slews 0 1] [[lindex $clock_slews 0 0] getName] \
-    [llength [back_clock_slews $clock_slew_target]] $clock_slew_target]
+lappend lines [format "cts: grt worst clock pin slew %.1f ps on %s, %d clock nets over 45 ps" \
+    [lindex $clock_slews 0 1] [[lindex $clock_slews 0 0] getName] [llength [back_clock_slews 45.0]]]
 set lines [concat [back_sram_lines $branches] $lines [back_figures "cts: grt"]]
 puts [join $lines \n]
 set channel [open $reports/cts.txt w]

@@ -16,17 +16,10 @@ proc eco_early_leaves {clock corner target step} {
     return [list $latest $early]
 }
 
-# A leaf fed by a widened net is left alone, since a buffer inserted on
-# such a net broke the global router in the tree stage's trials.
 proc eco_delay_leaves {early master} {
     set added 0
     foreach leaf $early {
         lassign $leaf driver input stages
-        set rule [[$input getNet] getNonDefaultRule]
-        if {$rule ne "NULL" && [string match clock_wide* [$rule getName]]} {
-            puts "ECO clock leaf [$driver getName] is fed by a widened net and keeps its arrival"
-            continue
-        }
         lassign [back_location $driver] x y
         set pin "[$driver getName]/[[$input getMTerm] getName]"
         for {set stage 0} {$stage < $stages} {incr stage} {
