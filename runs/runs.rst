@@ -341,3 +341,13 @@ reached.
      - n/a
      - n/a
      - repeat-rb1
+   * - f2
+     - 9c1f491
+     - release 1.1 candidate from a clean clone; routed and extracted, ended by the session's time limit in the ECO (no verdict)
+     - +15.0 (SS, routed, before the ECO)
+     - 0
+     - −3.0 (FF, routed, before the ECO)
+     - 0
+     - 0 (router); router check clean
+     - n/a
+     - signoff-f2

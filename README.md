@@ -15,7 +15,8 @@ The picture is the routed layout of run f1 after its ECO (`flow/final.tcl` write
 every one of the project's own checks passed, so the command exited 0. Its record is
 [runs/signoff-f1.rst](runs/signoff-f1.rst); the figures below come from commit 9adc7ed, on the
 database that commits fbc624e (tree and routing) and 4f9ef84 (ECO) built. A later rebuild of
-the same release ended `SIGNOFF FAIL` on one routing marker (see Releases).
+the same release ended `SIGNOFF FAIL` on one routing marker, and release 1.1 is not yet signed off
+(see Releases).
 
 ## Targets and results
 
@@ -50,24 +51,39 @@ count per unit and the corrected plan that the placed-size check holds.
 
 ## Closed and open
 
-Closed in this round of work: the rtl check (no two RTL registers hold one value any more,
+Closed for release 1.0: the rtl check (no two RTL registers hold one value any more,
 [runs/rtl-p4.rst](runs/rtl-p4.rst)), the clock tree (regional clock gates, an SLVT tree and a leaf
-balance, [runs/cts-c4.rst](runs/cts-c4.rst), with clock corrections on the extracted tree in the
-ECO), the SRAM clock leads, the own checks' weaknesses (make signoff fails on any own check; the
-clock-path slew check reads a limit wherever it stands; SLVT share and placed size count the same
-cells) and the outline, now fixed in the flow settings. `signoff/pending` is empty.
+balance, [runs/cts-c4.rst](runs/cts-c4.rst)), the SRAM clock leads, the own checks' weaknesses and
+the outline, now fixed in the flow settings.
+
+Done for release 1.1, in the flow and not yet in a finished run: transition limits in both mode
+constraints (specification, section Transition limits) and on the hand-off Liberty views' inputs;
+the router's own check of every routed database, which reroutes the nets of a marker off its tile
+edges and fails the stage on one left (shown failing on two shorted nets); ECO rounds that make the
+clock corrections first and repair timing on their extraction, since in run f1 the ECO's delay
+stages, timed with no wire, took fast-corner hold from 12.0 to 3.8 ps once routed; the back-end
+procedures in one file; a name of its own for every run. `signoff/pending` holds one project row,
+the clock-path slew.
 
 Open or thin, and written down:
 
-- Hold at FF has +3.8 ps, the thinnest slack of the run; the ECO's 12 ps hold margin did not
-  survive its own rerouting there.
-- The `clk` insertion of 396.9 ps leaves 3.1 ps of the specification's 400 ps.
+- The `clk` tree misses the 60 ps clock-path limit on its top-level nets (149.1 ps on global
+  routes in run f2). Wider wires met it on global routes but broke the global router (GRT-0228)
+  once a widened net's pins changed, and repeaters pushed the latest register past the 400 ps
+  insertion limit ([runs/cts-w1.rst](runs/cts-w1.rst)).
+- Run f2 did not finish, so the ECO rounds, the final hold at FF and the data-path slews on the
+  final layout are not measured in a full run.
+- In release 1.0, hold at FF has +3.8 ps, the thinnest slack of run f1.
+- In release 1.0, the `clk` insertion of 396.9 ps leaves 3.1 ps of the specification's 400 ps.
 - Run f1 was built before the SDCs set transition limits (60 ps on clock paths, 160 ps on data).
   Measured against them on its final layout at SS, 25 clock-network pins were over 60 ps (worst
   109.9 ps) and 21,509 data input pins over 160 ps (worst 298.6 ps). Sign-off's clocks check read
   34.1 ps at the clock pins.
 - Builds do not repeat exactly. A rebuild of release 1.0 at the same thread count failed
-  sign-off's routing check on one marker (see Releases).
+  sign-off's routing check on one marker (see Releases), and our own second build (run rb1) was
+  one mirrored cell apart after the tree stage ([runs/repeat-rb1.rst](runs/repeat-rb1.rst)).
+- The router's own check leaves out markers on its tile edges (995 in run f2, all false on f1's
+  clean database); a real error exactly on such an edge is left to sign-off's routing check.
 - Figures that touch the SRAMs rest on their typical-only timing and power views, with the 10%
   derate, so they are estimates.
 - The lock check was not applicable in the clean clone of f1, since no locked folder stood beside
@@ -121,6 +137,7 @@ block.
 | release | commit | run | verdict | rebuild's verdict |
 |---|---|---|---|---|
 | 1.0 | 8c7ff7a | f1 | `SIGNOFF PASS` | `SIGNOFF FAIL` (routing, one Corner_Spacing marker on M3) |
+| 1.1 | 9c1f491 | f2 | none: the run was ended during the ECO by the session's time limit | not built |
 
 Release 1.0 is the database of run f1. `make signoff` from a clean checkout gave `SIGNOFF PASS`
 with every own check passing, `signoff run signoff/csip.toml --release` then passed on the same
@@ -132,8 +149,17 @@ A later rebuild of 8c7ff7a, `make signoff THREADS=8` in a clean clone with nothi
 14 min), ended `SIGNOFF FAIL`. It passed 27 checks and failed the routing check on one marker, a
 Corner_Spacing on M3 between `_003097_` and `net4277` at (144.171, 100.377) um. The rebuild gave
 f1's figures through the repair on global routes (though our own second build, run rb1, was one
-mirrored cell apart from f1 after the tree), and from the detailed route on it differed (setup at SS after routing +31.0 against +35.7 ps, 22 against 47 clock delay buffers in the ECO,
-final hold at FF +4.1 against +3.8 ps). Release 1.0 stays f1's database, which sign-off passed.
+mirrored cell apart from f1 after the tree), and from the detailed route on it differed (setup at
+SS after routing +31.0 against +35.7 ps, 22 against 47 clock delay buffers in the ECO, final hold
+at FF +4.1 against +3.8 ps). Release 1.0 stays f1's database, which sign-off passed.
+
+Release 1.1 is not signed off. It adds the transition limits, the router's own check of every
+routed database, ECO rounds on the extraction of the round before, and the shared back-end
+procedures. Its run f2, `make signoff THREADS=8` in a clean clone of 9c1f491, routed with no
+router marker and reached the ECO, and the session's time limit ended it there, so it has no
+verdict ([runs/signoff-f2.rst](runs/signoff-f2.rst)). The clock tree also misses the new 60 ps
+clock-path limit on its top-level nets, which stands in `signoff/pending`, so even a finished f2
+would fail `make signoff` on the own clock-slew check. Both are the next work.
 
 ## Layout of the repository
 
