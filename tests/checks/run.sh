@@ -192,8 +192,10 @@ if [ $layout -eq 1 ]; then
     worst=$(sed -n 's/^clock slew .* worst \([0-9.]*\) ps at .*/\1/p' "$logs/clock_slew_final.log")
     if [ -n "$worst" ]; then
         under=$(python3 -c "print(f'{$worst - 0.1:.1f}')")
-        { cat constraints/csip_func.sdc; echo "set_max_transition -clock_path $under [all_clocks]"; } \
-            >"$inputs/csip_func_slew_under.sdc"
+        # The constraints' own limits go, so that only the one just under the
+        # worst pin can fail.
+        { grep -v '^set_max_transition' constraints/csip_func.sdc
+          echo "set_max_transition -clock_path $under [all_clocks]"; } >"$inputs/csip_func_slew_under.sdc"
         check_case clock_slew_just_under bad "$slew_over" \
             env $layout_env CHECK_SDC="$inputs/csip_func_slew_under.sdc" $openroad_run flow/checks/clock_slew.tcl
     else
