@@ -3,8 +3,8 @@ Run f2: release 1.1 candidate
 
 Run f2 is ``make signoff THREADS=8 RUN_NAME=f2`` in a fresh clone of commit 9c1f491 with an empty
 ``build/`` and the locked limits folder beside the clone. It started at 03:20:23 UTC on
-2026-12-26 and did not finish. The session's time limit ended it during the second ECO round,
-before the final views, the hand-off, the own checks and the sign-off run, so release 1.1 has no
+2026-12-26 and did not finish. It was stopped unfinished when the working session had to end, during the detailed
+routing of the second ECO round, before the final views, the hand-off, the own checks and the sign-off run, so release 1.1 has no
 verdict and is not signed off.
 
 Four earlier starts of the same command stopped before the tree was built:
@@ -71,13 +71,17 @@ Stages
      - SS setup +15.0 ps, hold +13.4 ps; FF setup +287.6 ps, hold −3.0 ps (TNS −27.4 ps); 110,636
        placed cells
    * - ECO round 1 (clock corrections)
-     - ECO_ONE_END
-     - ECO_ONE_WALL
-     - ECO_ONE_FIGURES
+     - 06:03:35
+     - 65 min
+     - no leaf more than 48 ps early, so no delay stage; 16 SRAM clock chain buffers made SLVT (10
+       SRAM pins under 16 ps of lead); 16 cells changed, 122 beside them, 229 nets rerouted; router
+       check clean (1,004 markers on tile edges); extracted: SS setup +14.9 ps, hold +13.2 ps; FF
+       hold −2.9 ps (TNS −15.6 ps)
    * - ECO round 2 (timing)
-     - not reached
+     - not finished
      -
-     - the session ended during it
+     - started at 06:03; 14 ports without a buffer of their own and 120 data pins over a limit to
+       mend, FF hold −2.9 ps; the session ended during its detailed routing
 
 Against run f1, the routed and extracted database of f2 has less setup at SS (+15.0 against
 +35.7 ps) and far less hold to mend at FF (−3.0 against −21.2 ps):
@@ -101,6 +105,12 @@ Against run f1, the routed and extracted database of f2 has less setup at SS (+1
      - −21.2, −84.0
      - −3.0, −27.4
 
+The first ECO round changed only 16 cells, yet its detailed routing took 56 minutes, about as
+long as a full pass over the block: the router's cost here follows the block, not the change.
+Three rounds would take about three hours. The SLVT swaps keep each cell's footprint and pins, so
+they need no new wires and no round of their own; only inserted delay stages do. That is the next
+change to the ECO.
+
 Transition limits
 -----------------
 
@@ -110,6 +120,19 @@ the ECO to mend; how many stay over on the final layout is not known. The tree w
 section Floorplan, power and clock tree), so its top-level nets stay over the 60 ps clock-path
 limit: 149.1 ps at worst on global routes after the tree stage. That miss stands in the pending
 list.
+
+Own checks on run f1's database
+-------------------------------
+
+With f2 unfinished, ``make test-checks-layout`` ran on run f1's final database (commit 7588099 for
+the script, the constraints with the new limits). Every case behaved as the script expects except
+``clock_slew_final``, the good case, which fails because f1's tree is over the 60 ps limit (49
+pin and edge pairs, 25 pins, worst 109.9 ps at ``clk_region_1/A``). It stays in as a listed miss.
+In that run the just-under case failed on the constraints' own 60 ps rather than on its limit, so
+it proved nothing; the case now drops the constraints' own limits (commit 22b7a01), and run by hand
+with the same command on f1's database it failed on exactly one pin (``clk_region_1/A``, 109.9 ps
+against 109.8 ps). The router check passed f1's database (995 markers, all on tile edges, in
+399 s at three threads) and failed the copy with two nets shorted on M3.
 
 Not run or not checked
 ----------------------
