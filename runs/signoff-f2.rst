@@ -80,8 +80,10 @@ Stages
    * - ECO round 2 (timing)
      - not finished
      -
-     - started at 06:03; 14 ports without a buffer of their own and 120 data pins over a limit to
-       mend, FF hold −2.9 ps; the session ended during its detailed routing
+     - started at 06:03 on round 1's extraction (FF hold −2.9 ps, 14 ports without a buffer of
+       their own, 120 data pins over a limit); 103 output port buffers, 23 slew buffers and 8
+       resized cells, 2,773 hold buffers for 2,684 endpoints under the 14 ps margin; stopped during
+       its detailed routing
 
 Against run f1, the routed and extracted database of f2 has less setup at SS (+15.0 against
 +35.7 ps) and far less hold to mend at FF (−3.0 against −21.2 ps):
@@ -128,7 +130,8 @@ With f2 unfinished, ``make test-checks-layout`` ran on run f1's final database (
 the script, the constraints with the new limits). Every case behaved as the script expects except
 ``clock_slew_final``, the good case, which fails because f1's tree is over the 60 ps limit (49
 pin and edge pairs, 25 pins, worst 109.9 ps at ``clk_region_1/A``). It stays in as a listed miss.
-In that run the just-under case failed on the constraints' own 60 ps rather than on its limit, so
+The script was edited while that run was going, so its closing count did not print; every case
+line did. In that run the just-under case failed on the constraints' own 60 ps rather than on its limit, so
 it proved nothing; the case now drops the constraints' own limits (commit 22b7a01), and run by hand
 with the same command on f1's database it failed on exactly one pin (``clk_region_1/A``, 109.9 ps
 against 109.8 ps). The router check passed f1's database (995 markers, all on tile edges, in
