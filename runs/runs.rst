@@ -343,7 +343,7 @@ reached.
      - repeat-rb1
    * - f2
      - 9c1f491
-     - release 1.1 candidate from a clean clone; routed and extracted, stopped unfinished in the second ECO round (no verdict)
+     - release 1.1 candidate from a clean clone; routed and extracted, killed for memory in the second ECO round (no verdict)
      - +15.0 (SS, routed, before the ECO)
      - 0
      - −3.0 (FF, routed, before the ECO)

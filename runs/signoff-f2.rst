@@ -3,8 +3,10 @@ Run f2: release 1.1 candidate
 
 Run f2 is ``make signoff THREADS=8 RUN_NAME=f2`` in a fresh clone of commit 9c1f491 with an empty
 ``build/`` and the locked limits folder beside the clone. It started at 03:20:23 UTC on
-2026-12-26 and did not finish. It was stopped unfinished when the working session had to end, during the detailed
-routing of the second ECO round, before the final views, the hand-off, the own checks and the sign-off run, so release 1.1 has no
+2026-12-26 and did not finish. It ended at 06:12:34 UTC with exit 137: the kernel killed the second ECO round's
+session for memory (``Killed``, ``make: *** [flow/back.mk:47: eco] Error 137``) early in its
+detailed routing, while a CI dry run and the own checks' layout cases ran beside it on the same
+machine. That was our scheduling, not the flow's. It ended before the final views, the hand-off, the own checks and the sign-off run, so release 1.1 has no
 verdict and is not signed off.
 
 Four earlier starts of the same command stopped before the tree was built:
@@ -82,8 +84,8 @@ Stages
      -
      - started at 06:03 on round 1's extraction (FF hold −2.9 ps, 14 ports without a buffer of
        their own, 120 data pins over a limit); 103 output port buffers, 23 slew buffers and 8
-       resized cells, 2,773 hold buffers for 2,684 endpoints under the 14 ps margin; stopped during
-       its detailed routing
+       resized cells, 2,773 hold buffers for 2,684 endpoints under the 14 ps margin; killed for
+       memory at 06:12:34, a minute into its detailed routing
 
 Against run f1, the routed and extracted database of f2 has less setup at SS (+15.0 against
 +35.7 ps) and far less hold to mend at FF (−3.0 against −21.2 ps):

@@ -137,7 +137,7 @@ block.
 | release | commit | run | verdict | rebuild's verdict |
 |---|---|---|---|---|
 | 1.0 | 8c7ff7a | f1 | `SIGNOFF PASS` | `SIGNOFF FAIL` (routing, one Corner_Spacing marker on M3) |
-| 1.1 | 9c1f491 | f2 | none: the run was stopped unfinished in the ECO | not built |
+| 1.1 | 9c1f491 | f2 | none: the run was killed for memory in the ECO | not built |
 
 Release 1.0 is the database of run f1. `make signoff` from a clean checkout gave `SIGNOFF PASS`
 with every own check passing, `signoff run signoff/csip.toml --release` then passed on the same
@@ -156,8 +156,8 @@ at FF +4.1 against +3.8 ps). Release 1.0 stays f1's database, which sign-off pas
 Release 1.1 is not signed off. It adds the transition limits, the router's own check of every
 routed database, ECO rounds on the extraction of the round before, and the shared back-end
 procedures. Its run f2, `make signoff THREADS=8` in a clean clone of 9c1f491, routed with no
-router marker and reached the ECO, where it was stopped unfinished when the working session had
-to end, so it has no verdict ([runs/signoff-f2.rst](runs/signoff-f2.rst)). The clock tree also misses the new 60 ps
+router marker and reached the ECO, where its second round was killed for memory while other jobs
+ran beside it, so it has no verdict ([runs/signoff-f2.rst](runs/signoff-f2.rst)). The clock tree also misses the new 60 ps
 clock-path limit on its top-level nets, which stands in `signoff/pending`, so even a finished f2
 would fail `make signoff` on the own clock-slew check. Both are the next work.
 
