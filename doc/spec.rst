@@ -701,7 +701,10 @@ stages and be delayed by each of them. On run f2's placement that left two clock
 global routes (60.0 ps on the SRAM branches' trunk net, 50.2 ps on a leaf of eight registers in a
 row), with the latest register at 413.0 ps against 411.7 ps without repeaters and the ``clk``
 spread down from 38.0 to 29.6 ps (tree trials w2, judged on global routes only). Runs f2 and f3
-were built before the repeaters, and their top-level nets stay over the limit.
+were built before the repeaters, and their top-level nets stay over the limit. Run f4, the first
+routed run with them, met the limit on every clock-network pin of its final layout: 49.0 ps at SS,
+42.9 ps at TT and 41.7 ps at FF at worst, in both modes, at the first stage of an SRAM chain on
+the trunk net, with the latest register at 388.8 ps.
 
 Each SRAM clock pin is 25 fF, so the macros get a branch of their own with a strong leaf buffer a
 few um from each pin, arriving about 30 ps before the register leaves. The branch lengths are set
@@ -717,7 +720,9 @@ no leaf balance, the ``clk`` skew (73.8 ps at SS) and eight SRAM clock pins at S
 limits. Run f1, with the regional gates, the leaf balance and the ECO's clock corrections, met
 every one of them. Its ``clk`` skew was 50.0 ps at SS and 39.8 ps at FF, the longest insertion
 396.9 ps at SS, and every SRAM clock pin was 12.8 to 31.9 ps ahead at SS with at most 30.1 ps of
-slew.
+slew. Run f4, with the clock repeaters, had a ``clk`` skew of 36.2 ps at SS and 31.3 ps at FF, the longest
+insertion 388.8 ps, and SRAM clock pins 17.6 to 49.1 ps ahead at SS (0.9 ps inside the window)
+and 26.9 to 44.9 ps at FF with at most 30.2 ps of slew.
 
 Unit interfaces
 ---------------

@@ -361,6 +361,16 @@ reached.
      - 0 (router); router check clean
      - n/a
      - signoff-f3
+   * - f4
+     - 7dae817
+     - release 1.1 from a clean clone, ``make signoff THREADS=8 RUN_NAME=f4``: two ECO rounds and a third that found nothing, hand-off views, own checks and sign-off; ``SIGNOFF PASS``
+     - +31.8 (SS, sign-off)
+     - 0
+     - +11.0 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off's routing check)
+     - 14,509.2
+     - signoff-f4
    * - w2a
      - trial on f2's placement
      - tree stage, clock nets on M5 to M7. Latest ``clk`` register 401.7 ps, worst clock pin 118.2 ps (SS, global routes)

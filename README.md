@@ -7,45 +7,46 @@ and two order-8 complex NLMS predictor lanes emit each coefficient four slots ah
 one flat level on ASAP7 at 860.16 MHz with 24 fakeram_256x64 macros, built from the yield-approved
 reduced cell list.
 
-<img src="doc/layout_routed.png" alt="routed layout, run f1" width="480">
+<img src="doc/layout_routed.png" alt="routed layout, run f4" width="480">
 
-The picture is the routed layout of run f1 after its ECO (`flow/final.tcl` writes it as
-`build/csip/layout_final.png`; it was copied here). The design is **signed off**: run f1, a `make signoff` from a clean checkout of main, ended
-`SIGNOFF PASS` with 27 checks passed in both modes (`func` and `shift`) at SS, TT and FF, and
-every one of the project's own checks passed, so the command exited 0. Its record is
-[runs/signoff-f1.rst](runs/signoff-f1.rst); the figures below come from commit 9adc7ed, on the
-database that commits fbc624e (tree and routing) and 4f9ef84 (ECO) built. A later rebuild of
-the same release ended `SIGNOFF FAIL` on one routing marker, and release 1.1 is not yet signed off
-(see Releases).
+The picture is the routed layout of run f4 after its ECO (`flow/final.tcl` writes it as
+`build/csip/layout_final.png`; it was copied here). The design is **signed off at release 1.1**:
+run f4, `make signoff THREADS=8 RUN_NAME=f4` in a clean clone of commit 7dae817 with the locked
+limits beside it and nothing stopped, ended `SIGNOFF PASS` with 28 checks passed in both modes
+(`func` and `shift`) at SS, TT and FF, and every one of the project's own checks passed, so the
+command exited 0. `signoff run signoff/csip.toml --release` then passed on the same build (29 checks, the record check among them). Its record is [runs/signoff-f4.rst](runs/signoff-f4.rst).
+Release 1.0 (run f1) stays signed off on its own database; a later rebuild of it ended
+`SIGNOFF FAIL` on one routing marker (see Releases).
 
 ## Targets and results
 
 Figures are from the runs named, recorded in [runs/runs.rst](runs/runs.rst). Timing figures are
-sign-off's, extracted, with 5% OCV. Run f1 is `make signoff THREADS=8` in a clean clone of main;
-its stages and commits are listed in [runs/signoff-f1.rst](runs/signoff-f1.rst).
+sign-off's, extracted, with 5% OCV. Run f4 is `make signoff THREADS=8 RUN_NAME=f4` in a clean clone
+of commit 7dae817; its stages are listed in [runs/signoff-f4.rst](runs/signoff-f4.rst).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS +39.9 ps at SS (`func`), +728.7 ps (`shift`) | f1 | met |
-| hold | 8 ps uncertainty, SS and FF | WNS +3.8 ps at FF, +22.9 ps at SS, both modes | f1 | met |
-| APB clock | 100 MHz, asynchronous | paths meet; crossings pass | f1 | met |
-| clock slew | 60 ps on clock paths | worst 34.1 ps (sign-off's clocks check) | f1 | met |
-| throughput | 6,144 cycles a slot at four lanes (slot cycles × lanes at most 24,576) | 7,304 cycles at two lanes (14,608) | f1, bench `test=workload` | met |
-| function | bench, coverage, mutants, gate-level simulation | every run passes on RTL and on the final netlist; coverage met; mutants pass | f1 | met |
-| RTL against netlist | the final netlist matches the RTL | equiv and rtl pass; 6 of 32,624 rtl compare points rest on random runs | f1 | met |
-| placed instances | about 50,000, corrected in the specification to 109,000 within 10% | 109,738 placed cells besides taps and fill | f1, own check | met |
-| outline | 1.4 : 1, 56% starting utilization, die at most 54,050 um² | die 274.97 × 196.56 um (54,047.7 um²); 55.9% at the start | f1 | met |
-| edges | snapshot west, coefficients east, APB, clocks and scan south | all ports on their edges | f1 floorplan check | met |
-| layers | signals M1 to M7, power on M8 and M9 | signal wiring M2 to M7; M9 straps are the supply pins | f1 | met |
-| routing | no router marker; DRC and LVS clean | 0 router markers; DRC and LVS pass | f1 | met |
-| Vt mix | SLVT at most 28% of instances | 1.2% (1,353 of 109,738 cells) | f1, own check | met |
-| cell list | no instance outside the approved list | synthesized, placed, tree, routed and final netlists pass | f1, own check | met |
-| static IR drop | 3% per rail, SRAMs at 3 mW | 1.19% (8.3 mV), 152.2 mW on the workload | f1 | met |
-| scan | full scan, 16 chains, clock gating throughout | 10,235 scan flops in 15 `clk` chains and one `pclk` chain; shift simulation passes (12,485 bits) | f1, own check | met |
-| clock tree (specification's own limits) | `clk` skew at most 58 ps, insertion at most 400 ps; SRAM clock pins 10 to 50 ps ahead of the registers | skew 50.0 ps (SS), 39.8 ps (FF); insertion up to 396.9 ps; SRAM pins 12.8 to 31.9 ps ahead at SS, 25.9 to 37.5 ps at FF | f1, own checks | met |
+| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS +31.8 ps at SS (`func`), +719.3 ps (`shift`) | f4 | met |
+| hold | 8 ps uncertainty, SS and FF | WNS +11.0 ps at FF, +29.3 ps at SS, both modes | f4 | met |
+| APB clock | 100 MHz, asynchronous | paths meet; crossings pass | f4 | met |
+| clock slew | 60 ps on clock paths | every clock-network pin at most 49.0 ps (SS), 42.9 ps (TT), 41.7 ps (FF), both modes (own check); 32.3 ps at the clock pins (sign-off's clocks check) | f4 | met |
+| data slew | 160 ps on data paths (specification, section Transition limits) | worst data pin 151.4 ps at SS, 131.8 ps at FF, none over (sign-off's electrical check) | f4 | met |
+| throughput | 6,144 cycles a slot at four lanes (slot cycles × lanes at most 24,576) | 7,304 cycles at two lanes (14,608) | f4, bench `test=workload` | met |
+| function | bench, coverage, mutants, gate-level simulation | every run passes on RTL and on the final netlist; coverage met; mutants 29 of 30 caught, the survivor an equivalent mutant | f4 | met |
+| RTL against netlist | the final netlist matches the RTL | equiv and rtl pass; 9 of 32,624 rtl compare points rest on random runs | f4 | met |
+| placed instances | about 50,000, corrected in the specification to 109,000 within 10% | 113,145 placed cells besides taps and fill | f4, own check | met |
+| outline | 1.4 : 1, 56% starting utilization, die at most 54,050 um² | die 274.97 × 196.56 um (54,047.7 um²); 55.9% at the start | f4 | met |
+| edges | snapshot west, coefficients east, APB, clocks and scan south | all ports on their edges | f4 floorplan check | met |
+| layers | signals M1 to M7, power on M8 and M9 | signal wiring up to M7; M9 straps are the supply pins | f4 | met |
+| routing | no router marker; DRC and LVS clean | 0 markers in sign-off's routing check; DRC and LVS pass | f4 | met |
+| Vt mix | SLVT at most 28% of instances | 1.4% (1,575 of 113,145 cells) | f4, own check | met |
+| cell list | no instance outside the approved list | synthesized, placed, tree, routed and final netlists pass | f4, own check | met |
+| static IR drop | 3% per rail, SRAMs at 3 mW | 1.14% (7.99 mV) on VDD, 1.06% on VSS; 152.6 mW on the workload | f4 | met |
+| scan | full scan, 16 chains, clock gating throughout | 10,235 scan flops in 15 `clk` chains and one `pclk` chain; shift simulation passes (12,485 bits) | f4, own check | met |
+| clock tree (specification's own limits) | `clk` skew at most 58 ps, insertion at most 400 ps; SRAM clock pins 10 to 50 ps ahead of the registers | skew 36.2 ps (SS), 31.3 ps (FF); insertion up to 388.8 ps; SRAM pins 17.6 to 49.1 ps ahead at SS, 26.9 to 44.9 ps at FF | f4, own checks | met |
 
 The requirement called about 50,000 placed instances an estimate. Two lanes, the smallest
-allowed count, place 109,738 cells, because the DFTs and the lanes synthesize two to three times
+allowed count, place 113,145 cells (run f4), because the DFTs and the lanes synthesize two to three times
 larger than the plan's estimate per unit. The specification's section Planned size gives the
 count per unit and the corrected plan that the placed-size check holds.
 
@@ -56,30 +57,35 @@ Closed for release 1.0: the rtl check (no two RTL registers hold one value any m
 balance, [runs/cts-c4.rst](runs/cts-c4.rst)), the SRAM clock leads, the own checks' weaknesses and
 the outline, now fixed in the flow settings.
 
-Done for release 1.1, in the flow and not yet in a finished run: transition limits in both mode
-constraints (specification, section Transition limits) and on the hand-off Liberty views' inputs;
-the router's own check of every routed database, which reroutes the nets of a marker off its tile
-edges and fails the stage on one left (shown failing on two shorted nets); ECO rounds that make
-clock delay stages first and repair timing on their extraction, since in run f1 the ECO's delay
-stages, timed with no wire, took fast-corner hold from 12.0 to 3.8 ps once routed, with the SRAM
-chains' SLVT swaps made in place (they change no wire); tied outputs left out of the ECO's count
-of unbuffered ports; clock repeaters in the tree stage (judged on global routes only,
-[runs/cts-w2.rst](runs/cts-w2.rst)); the back-end procedures in one file; a name of its own for
-every run. `signoff/pending` holds one project row, the clock-path slew.
+Closed for release 1.1 (run f4): transition limits in both mode constraints (specification,
+section Transition limits) and on the hand-off Liberty views' inputs, met on every clock-network pin
+(worst 49.0 ps at SS against 60 ps) and every data pin (worst 151.4 ps against 160 ps); clock
+repeaters in the tree stage ([runs/cts-w2.rst](runs/cts-w2.rst)); the router's own check of every
+routed database, which reroutes the nets of a marker off its tile edges and fails the stage on one
+left (shown failing on two shorted nets); ECO rounds that make clock delay stages first and repair
+timing on their extraction, with the SRAM chains' SLVT swaps made in place, so that hold at FF
+stays at +11.0 ps at sign-off (release 1.0: +3.8 ps); tied outputs left out of the ECO's count of
+unbuffered ports; the back-end procedures in one file; a name of its own for every run. The release
+commit's `signoff/pending` still holds the project row for the clock-path slew, which run f4 met.
 
 Open or thin, and written down:
 
-- The `clk` tree of every routed run misses the 60 ps clock-path limit on its top-level nets
-  (149.1 ps on global routes in runs f2 and f3). Wider wires broke the global router (GRT-0228 and
-  GRT-0229) however they were placed in the flow ([runs/cts-w1.rst](runs/cts-w1.rst),
-  [runs/cts-w2.rst](runs/cts-w2.rst)). The tree stage now adds repeaters, which on f2's placement
-  gave 60.0 ps on the tree stage's global routes and 60.9 ps on the routing stage's, on the SRAM
-  branches' trunk net, with the latest register at 413.0 ps; no routed run has them yet.
-- Runs f2 and f3 did not finish, so release 1.1 has no verdict from a clean run. F3 was stopped
-  in its third ECO round, which only the tied outputs had started (now fixed); its second round's
-  database measured +12.0 ps of hold at FF after the ECO's own extraction (the first round had lost
-  5 ps of its 14 ps margin, +9.0 ps), and a sign-off run on that database (by hand, without `--record`)
-  failed only the record check, whose figures are still f1's.
+- The SRAM clock pin of `g_lane[1].u_lane.g_wbank[1].u_bank.u_ram` stood 49.1 ps ahead of the
+  register mean at SS in run f4, 0.9 ps inside the specification's 10 to 50 ps window; the tree
+  stage aims at 27 ps, and routing moves the leads.
+- Hold at FF is +11.0 ps at sign-off in run f4, 2.1 ps under the flow's own final extraction
+  (+13.1 ps). The ECO's first round loses about 5 ps of its 14 ps margin in its own routing (f3 and
+  f4), so a second round is routine.
+- The ECO's retry after the router stops on a pin without an access point (DRT-1231) runs the
+  router again in the same session. In run f4 that retry counted 1,964 markers that did not fall and
+  took about 68 minutes, while the router's check in a session of its own and sign-off's routing
+  check found none. The retry's count is not trusted; the fresh check decides.
+- The placement picture stage writes `doc/layout_placed.png`, a committed file, so the hand-off
+  manifest of a clean-clone run names its commit "+modified" (run f4: `7dae817...+modified`).
+- The SRAM branches' trunk net is the worst clock-network pin (49.0 ps at SS on f4's final
+  layout, 60.9 ps on the routing stage's global routes). Two trunk buffers took it under 38 ps on
+  global routes (trial w3a); not in the flow, since the routed
+  net meets the limit.
 - In release 1.0, hold at FF has +3.8 ps, the thinnest slack of run f1.
 - In release 1.0, the `clk` insertion of 396.9 ps leaves 3.1 ps of the specification's 400 ps.
 - Run f1 was built before the SDCs set transition limits (60 ps on clock paths, 160 ps on data).
@@ -89,7 +95,7 @@ Open or thin, and written down:
 - Builds do not repeat exactly. A rebuild of release 1.0 at the same thread count failed
   sign-off's routing check on one marker (see Releases), and our own second build (run rb1) was
   one mirrored cell apart after the tree stage ([runs/repeat-rb1.rst](runs/repeat-rb1.rst)).
-- The router's own check leaves out markers on its tile edges (995 in runs f2 and f3, all false on
+- The router's own check leaves out markers on its tile edges (995 in runs f2 and f3, 955 in f4, all false on
   f1's clean database); a real error exactly on such an edge is left to sign-off's routing check.
 - Figures that touch the SRAMs rest on their typical-only timing and power views, with the 10%
   derate, so they are estimates.
@@ -146,6 +152,7 @@ block.
 | 1.0 | 8c7ff7a | f1 | `SIGNOFF PASS` | `SIGNOFF FAIL` (routing, one Corner_Spacing marker on M3) |
 | 1.1 | 9c1f491 | f2 | none: the run was killed for memory in the ECO | not built |
 | 1.1 | 10c10b6 | f3 | none: stopped by hand in its third ECO round, which only the tied outputs had started | not built |
+| 1.1 | 7dae817 | f4 | `SIGNOFF PASS`, every own check passing; `--release` then `SIGNOFF PASS` on the same build | not built |
 
 Release 1.0 is the database of run f1. `make signoff` from a clean checkout gave `SIGNOFF PASS`
 with every own check passing, `signoff run signoff/csip.toml --release` then passed on the same
@@ -161,25 +168,23 @@ mirrored cell apart from f1 after the tree), and from the detailed route on it d
 SS after routing +31.0 against +35.7 ps, 22 against 47 clock delay buffers in the ECO, final hold
 at FF +4.1 against +3.8 ps). Release 1.0 stays f1's database, which sign-off passed.
 
-Release 1.1 is not signed off. It adds the transition limits, the router's own check of every
-routed database, ECO rounds on the extraction of the round before, and the shared back-end
-procedures. Its run f2, `make signoff THREADS=8` in a clean clone of 9c1f491, was killed for
-memory in its second ECO round while other jobs ran beside it
-([runs/signoff-f2.rst](runs/signoff-f2.rst)). Run f3, the same command in a clean clone of
-10c10b6, built f2's database figure for figure through routing, and its first ECO round made the
-SRAM chains' SLVT swaps in place and went straight to timing repair. After the second round every
-floor of the ECO was met (FF hold +12.0 ps after extraction, no data pin over a limit), but a
-third round started because the ECO counted 14 outputs tied to a constant as unbuffered ports,
-which no round could change; three rounds could not end inside the session, so f3 was stopped
-by hand ([runs/signoff-f3.rst](runs/signoff-f3.rst)). The final views were then written by hand
-from the second round's database, and the own checks and a sign-off run on them gave
-`SIGNOFF FAIL` with 28 checks passed and only the record check failed (cell area 14,553 against
-f1's recorded 13,985 um², since this run was not recorded): setup +24.7 ps at SS and hold +12.0
-ps, routing, DRC, LVS and IR drop passed. The own checks passed but for the clock-path slew (46
-pins over 60 ps at SS, worst 125.4 ps). That is a measure of the database, not a release. The clock tree also misses the
-60 ps clock-path limit on its top-level nets, which stands in `signoff/pending`, so even a finished
-run of 10c10b6 fails `make signoff` on the own clock-slew check. The next release run starts from
-a commit with the tied-output fix and the clock repeaters.
+Release 1.1 is commit 7dae817, signed off by run f4 ([runs/signoff-f4.rst](runs/signoff-f4.rst)):
+`make signoff THREADS=8 RUN_NAME=f4` in a clean clone with an empty `build/` and the locked
+limits beside it, nothing pulled in and nothing stopped, 13:14:12 to 19:30:13 UTC on 2026-12-26 (6 h
+16 min, of which the ECO took 3 h 46 min in two rounds and a third that found nothing). It ended
+`SIGNOFF PASS` with 28 checks passed and every own check passing, and wrote `runs/signoff.csv`.
+`signoff run signoff/csip.toml --release -j 8` then ran on the same build, 19:35:44 to 19:59:18, and ended `SIGNOFF PASS` with 29 checks passed, the record check's 18 figures among them. `make handoff` in the same run wrote the 20 hand-off files. Against release 1.0:
+setup at SS +31.8 ps (f1: +39.9), hold at FF +11.0 ps (+3.8), `clk` skew 36.2 ps (50.0), insertion
+388.8 ps (396.9), worst clock-network pin 49.0 ps against the 60 ps limit (f1, measured after it
+against the limit set since: 109.9 ps), 113,145 placed cells (109,738).
+
+Two earlier runs of release 1.1 did not finish. Run f2 (9c1f491) was killed for memory in its
+second ECO round while other jobs ran beside it ([runs/signoff-f2.rst](runs/signoff-f2.rst)). Run
+f3 (10c10b6) was stopped by hand in a third ECO round that only the ECO's count of 14 outputs tied
+to a constant had started, which no round could change ([runs/signoff-f3.rst](runs/signoff-f3.rst));
+a sign-off run by hand on its second round's database failed only the record check, and its tree,
+built before the clock repeaters, missed the 60 ps clock-path limit (46 pins, worst 125.4 ps).
+Both faults are fixed in 7dae817 (commits 51df61d and 3659ab9).
 
 ## Layout of the repository
 
