@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow, and every run has a name of its own. The sign-off runs so1 and
 so2 are called s1 and s2 in the commits up to release 1.0, where those names also belong to the
 first two synthesis runs. Figures come from the tool's own reports of that run. Timing before
-placement is an unplaced check with ideal clocks at SS. The tree trials w1a to w1j and w2a to w2l stop before
+placement is an unplaced check with ideal clocks at SS. The tree trials w1a to w1j, w2a to w2l and w3a stop before
 or in the tree stage and were judged on clock figures alone, which their rows give under the stage
 reached.
 
@@ -491,3 +491,13 @@ reached.
      - n/a
      - n/a
      - cts-w2
+   * - w3a
+     - trial on f2's placement
+     - the tree script of 7dae817 with the SRAM chains split between two trunk buffers, then the routing stage to global route repaired. Latest ``clk`` register 416.5 ps, worst clock pin 50.2 ps (SS, global routes after the tree); 45.1 ps after the routing stage's repair, no clock net over 60 ps. Not taken into the flow
+     - +6.7 (global route)
+     - 0
+     - +5.1 (FF, global route)
+     - 0
+     - n/a
+     - n/a
+     - cts-w3

@@ -66,7 +66,8 @@ left (shown failing on two shorted nets); ECO rounds that make clock delay stage
 timing on their extraction, with the SRAM chains' SLVT swaps made in place, so that hold at FF
 stays at +11.0 ps at sign-off (release 1.0: +3.8 ps); tied outputs left out of the ECO's count of
 unbuffered ports; the back-end procedures in one file; a name of its own for every run. The release
-commit's `signoff/pending` still holds the project row for the clock-path slew, which run f4 met.
+commit's `signoff/pending` still held the project row for the clock-path slew, which run f4 met;
+the row was then removed, and no item is pending.
 
 Open or thin, and written down:
 
@@ -84,7 +85,7 @@ Open or thin, and written down:
   manifest of a clean-clone run names its commit "+modified" (run f4: `7dae817...+modified`).
 - The SRAM branches' trunk net is the worst clock-network pin (49.0 ps at SS on f4's final
   layout, 60.9 ps on the routing stage's global routes). Two trunk buffers took it under 38 ps on
-  global routes (trial w3a); not in the flow, since the routed
+  global routes (trial w3a, [runs/cts-w3.rst](runs/cts-w3.rst)); not in the flow, since the routed
   net meets the limit.
 - In release 1.0, hold at FF has +3.8 ps, the thinnest slack of run f1.
 - In release 1.0, the `clk` insertion of 396.9 ps leaves 3.1 ps of the specification's 400 ps.
@@ -196,6 +197,6 @@ Both faults are fixed in 7dae817 (commits 51df61d and 3659ab9).
 | `tests/` | the project's own tests: unit benches, RTL against the model, the four-state reset check, the own checks on bad inputs |
 | `constraints/` | the SDC of each mode (`func`, `shift`) |
 | `flow/` | cell-list setup and compliance scripts, ORFS synthesis settings, the Tcl stages and the hand-off |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration, the locked limits and, while an item is open, the pending list |
 | `doc/` | the specification, the interface specification, integration notes, the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
