@@ -74,7 +74,7 @@ global-place: floorplan
 
 place: global-place
 	$(call openroad_stage,detail_place,detail_place.tcl,$(CSIP_BUILD)/stitched.odb,$(CSIP_BUILD)/placed.odb,,CSIP_REPORTS=$(REPORTS))
-	$(call openroad_stage,picture,picture.tcl,$(CSIP_BUILD)/placed.odb,$(CSIP_BUILD)/layout_placed.png,,CSIP_PICTURE_COPY=doc/layout_placed.png QT_QPA_PLATFORM=offscreen)
+	$(call openroad_stage,picture,picture.tcl,$(CSIP_BUILD)/placed.odb,$(CSIP_BUILD)/layout_placed.png,,QT_QPA_PLATFORM=offscreen)
 
 # Checks, on the placed database unless CHECK_DB names another
 CHECK_DB ?= $(CSIP_BUILD)/placed.odb

@@ -1,4 +1,6 @@
-# Layout picture of the placed block, without the supply mesh
+# Layout picture of the placed block, without the supply mesh. It stays in
+# the build folder: a stage that wrote a committed file would leave every
+# clean checkout modified after a run.
 source [file join [file dirname [info script]] common.tcl]
 
 csip_read_db [csip_env CSIP_DB_IN]
@@ -19,9 +21,4 @@ if {![file exists $full]} {
 exec convert $full -resize 900x -colors 128 $path
 file delete $full
 
-set copy [csip_env CSIP_PICTURE_COPY none]
-if {$copy ne "none"} {
-    file mkdir [file dirname $copy]
-    file copy -force $path $copy
-}
 puts "Wrote $path"

@@ -81,8 +81,9 @@ Open or thin, and written down:
   router again in the same session. In run f4 that retry counted 1,964 markers that did not fall and
   took about 68 minutes, while the router's check in a session of its own and sign-off's routing
   check found none. The retry's count is not trusted; the fresh check decides.
-- The placement picture stage writes `doc/layout_placed.png`, a committed file, so the hand-off
-  manifest of a clean-clone run names its commit "+modified" (run f4: `7dae817...+modified`).
+- In run f4 the placement picture stage wrote `doc/layout_placed.png`, a committed file, so the
+  hand-off manifest named its commit "+modified" (`7dae817...+modified`). The stage now leaves the
+  picture in `build/csip/` only (after 7dae817); `doc/layout_placed.png` is f4's, copied by hand.
 - The SRAM branches' trunk net is the worst clock-network pin (49.0 ps at SS on f4's final
   layout, 60.9 ps on the routing stage's global routes). Two trunk buffers took it under 38 ps on
   global routes (trial w3a, [runs/cts-w3.rst](runs/cts-w3.rst)); not in the flow, since the routed
