@@ -6,7 +6,10 @@
 // pclk side sends {RESTART, MU, D0, ENABLE} whenever its dirty flag is set,
 // which every configuration write, its own reset and the end of a main reset
 // do. The clk side sends its status in a loop, and a frame error is kept
-// pending until a status word carries it.
+// pending until a status word carries it. Each receiving side holds its
+// acknowledge high while its own domain is in reset, so that the sender drops
+// a request from before that reset and the first word taken after it is one
+// launched after it.
 module csip_cdc (
     input  wire        clk,
     input  wire        rst,
@@ -139,7 +142,7 @@ module csip_cdc (
 
     always @(posedge clk) begin
         if (rst) begin
-            config_ack <= 1'b0;
+            config_ack <= 1'b1;
             main_enable <= 1'b0;
             main_d0 <= 5'd0;
             main_mu <= 4'd3;
@@ -196,16 +199,30 @@ module csip_cdc (
     // status, pclk side
     wire status_take = status_request_seen & ~status_ack;
 
+    // While the APB domain is in reset no word is taken, but the error bit of
+    // a word whose request rises then is kept and raised after the reset. A
+    // main reset clears it, as it clears the main domain's pending error.
+    reg status_request_before;
+    reg error_caught;
+
+    always @(posedge pclk) begin
+        status_request_before <= status_request_seen;
+        if (main_reset_seen | ~prst)
+            error_caught <= 1'b0;
+        else if (status_request_seen & ~status_request_before & status_hold_error)
+            error_caught <= 1'b1;
+    end
+
     always @(posedge pclk) begin
         if (prst) begin
-            status_ack <= 1'b0;
+            status_ack <= 1'b1;
             apb_frame_error <= 1'b0;
             apb_busy <= 1'b0;
             apb_fill <= 4'd0;
             apb_slot <= 16'd0;
         end else begin
             status_ack <= status_request_seen;
-            apb_frame_error <= status_take & status_hold_error;
+            apb_frame_error <= (status_take & status_hold_error) | error_caught;
             if (main_reset_seen) begin
                 apb_busy <= 1'b0;
                 apb_fill <= 4'd0;
