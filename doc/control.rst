@@ -201,7 +201,8 @@ acknowledge.
    * - ``config_ack``
      - clk
      - pclk
-     - the main domain has taken the word; follows the synchronized request
+     - the main domain has taken the word; follows the synchronized request, and is held high
+       while the main domain is in reset
    * - ``status_request``
      - clk
      - pclk
@@ -209,7 +210,8 @@ acknowledge.
    * - ``status_ack``
      - pclk
      - clk
-     - the APB side has taken the status word
+     - the APB side has taken the status word; follows the synchronized request, and is held
+       high while the APB domain is in reset
    * - ``rst_n`` after its ``clk`` synchronizer
      - clk
      - pclk
@@ -227,8 +229,11 @@ arrives during a transfer waits for the rest of the round, which takes about sev
 
 The status word is sent in a loop. A framing error is held in a pending flag until a status word
 carries it, so no error is lost however many arrive within one round. The APB side sets FRAME_ERR
-when it takes a word with the error bit set. One round takes about seven ``pclk`` cycles, which
-keeps BUSY, FILL and SLOT within about 12 ``pclk`` cycles of the main domain.
+when it takes a word with the error bit set. While the APB domain is in reset it takes no word, but
+it keeps the error bit of a word whose request rises then and sets FRAME_ERR within two cycles
+after the reset. A main reset clears that kept bit, as it clears the pending flag. One round takes
+about seven ``pclk`` cycles, which keeps BUSY, FILL and SLOT within about 12 ``pclk`` cycles of the
+main domain.
 
 The two holding registers have no reset, and their clock gates are not opened by the domain reset.
 A reset of the sending side can drop its request while the receiving side is still about to sample,
@@ -242,26 +247,33 @@ and a holding register that took reset values at that moment could be sampled as
      - clk side
    * - ``rst_n`` alone
      - Registers are kept. STATUS reads MAIN_RESET = 1 with BUSY, FILL and SLOT zero, and the
-       stored status is cleared. A request that is up stays up until the main domain acknowledges
-       it after its reset. When the main reset is seen to end, the dirty flag is set and the whole
-       configuration is sent again.
-     - Slots in flight are lost, the configuration returns to ENABLE = 0, D0 = 0, MU = 3, both
-       handshakes go low, and the history clear starts when the reset ends.
+       stored status is cleared. A request that is up drops when the acknowledge that the main
+       domain holds high in reset is seen, and its word is lost. When the main reset is seen to
+       end, the dirty flag is set and the whole configuration is sent again.
+     - Slots in flight are lost, the configuration returns to ENABLE = 0, D0 = 0, MU = 3, the
+       configuration acknowledge is held high and the status request low, and the history clear
+       starts when the reset ends. The first configuration word taken after the reset is the
+       resend.
    * - ``presetn`` alone
-     - Registers return to their reset values, the request and acknowledge drop, and the dirty
-       flag is set. Once the reset has ended, the acknowledge is seen low and the main domain is
-       out of reset, the reset values are sent.
+     - Registers return to their reset values, the configuration request drops, the status
+       acknowledge is held high and the dirty flag is set. Once the reset has ended, the
+       acknowledge is seen low and the main domain is out of reset, the reset values are sent.
+       BUSY, FILL and SLOT read 0 until a status word launched after the reset arrives.
      - Runs on. It may still take the word that was up when the APB reset began, and then takes
-       the reset values. ENABLE = 0 discards the snapshot in stage A while later slots finish.
+       the reset values. Its status request drops when the held acknowledge is seen, and the
+       next status word is launched after the reset ends. ENABLE = 0 discards the snapshot in
+       stage A while later slots finish.
    * - both
      - as for ``presetn`` alone
      - as for ``rst_n`` alone; the reset values arrive after both resets end
 
-The minimum reset length of 50 ns is what makes these rules hold. A main reset of that length
-lasts at least four ``pclk`` cycles, so the APB side always sees it and always sends again, and a
-request that was in flight has settled before the main domain samples again. An APB reset of that
-length holds the request low for at least three ``pclk`` cycles, long enough for a stale request
-seen by the main domain to be acknowledged and released before the next launch.
+The minimum reset length of 50 ns is what makes these rules hold. A main reset of that length lasts
+at least four ``pclk`` cycles, so the APB side always sees it and always sends again, and a request
+that was in flight is answered by the held acknowledge and dropped before the main domain leaves
+reset. An APB reset of that length holds the request low for at least three ``pclk`` cycles, long
+enough for a stale request seen by the main domain to be acknowledged and released before the next
+launch, and it holds the status acknowledge high long enough for the main domain to drop its status
+request.
 
 Reset timing at the ports
 -------------------------

@@ -444,7 +444,9 @@ stages, and when the database has other than 15 chains on ``clk`` and one on ``p
 What the chip must provide
 --------------------------
 
-* ``clk`` and ``pclk`` running whenever their reset is low.
+* ``clk`` running while ``rst_n`` is low, and ``pclk`` while either reset is low. Otherwise either
+  clock may stop, and the bounds of 40 ``pclk`` cycles under Status and Configuration from
+  software in the interface specification count only the cycles in which ``clk`` runs.
 * ``rst_n`` and ``presetn`` each low for at least 50 ns, in any order.
 * ``scan_en`` = 0 in functional operation.
 * Outside delays within the port budgets above, with the drivers and loads stated.

@@ -144,7 +144,9 @@ Ports
 Clocks and resets
 -----------------
 
-Both clocks must run whenever their reset is low, and neither needs a relation to the other.
+``clk`` must run while ``rst_n`` is low, and ``pclk`` while either reset is low. Otherwise either
+clock may stop, and the bounds of 40 ``pclk`` cycles under Status and Configuration from software
+count only the cycles in which ``clk`` runs. Neither clock needs a relation to the other.
 Each raw reset passes a two-stage synchronizer clocked by its own domain, and its output is the
 domain reset. The domain reset is asserted two rising edges of the domain clock after the raw
 reset falls and is released two edges after it rises. Every rule below that speaks of a domain
@@ -157,12 +159,14 @@ Minimum lengths
 order and overlap in any way.
 
 For ``rst_n`` the 50 ns cover the two synchronizer stages and two cycles of ``clk``, and they also
-let the APB side sample the main domain's reset through its own two-stage synchronizer and see
-the configuration handshake return to idle. That takes four ``pclk`` periods and four ``clk``
-periods (44.7 ns). A shorter pulse can fall between two ``pclk`` edges, and the APB side would
-then never send its configuration again. For ``presetn`` the 50 ns cover the synchronizer and two
-``pclk`` cycles with margin, and they hold the configuration request low long enough for a
-request that the main domain has already seen to be acknowledged and released.
+let the APB side sample the main domain's reset through its own two-stage synchronizer and see the
+configuration handshake return to idle, with a request from before the reset dropped. That takes
+four ``pclk`` periods and four ``clk`` periods (44.7 ns). A shorter pulse can fall between two
+``pclk`` edges, and the APB side would then never send its configuration again. For ``presetn`` the
+50 ns cover the synchronizer and two ``pclk`` cycles with margin, and they hold the configuration
+request low long enough for a request that the main domain has already seen to be acknowledged and
+released. They also let the main domain drop a status request from before the APB reset, so that
+the first status word taken after it is a new one.
 
 Ports in reset
 ~~~~~~~~~~~~~~
@@ -262,11 +266,11 @@ rules above. For example, if snapshot 20 has no ``snap_last`` on its beat 1,023,
 dropped, snapshot 21 (whose ``snap_last`` ends the resynchronization) is counted and dropped as
 slot 21, and snapshot 22 is accepted as slot 22 and predicted as slot 26.
 
-While ENABLE is 1, an early or missing ``snap_last`` sets the sticky STATUS.FRAME_ERR and
-restarts the history. Slots dropped during a resynchronization raise no error of their own, so
-the example above sets FRAME_ERR once. A ``snap_last`` that comes late (on beat 1,029, say) counts
-as a missing one on beat 1,023 followed by an early one that ends the resynchronization, so it
-gives two framing errors. The resynchronization runs whatever ENABLE is.
+While ENABLE is 1, an early or missing ``snap_last`` sets the sticky STATUS.FRAME_ERR and restarts
+the history. Slots dropped during a resynchronization raise no error of their own, so the example
+above sets FRAME_ERR once. A ``snap_last`` that comes late (on beat 1,029, say) counts as a missing
+one on beat 1,023 followed by an early one that ends the resynchronization and raises no error of
+its own, so it gives one framing error. The resynchronization runs whatever ENABLE is.
 
 Enable and ``snap_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,6 +519,8 @@ Where requests meet
        within the 40 ``pclk`` cycles of the bound above.
    * - a write while the main domain is in reset
      - It completes normally and reaches the main domain after its reset ends.
+   * - a write just before a main reset
+     - Its copy is lost with the reset, and the resend after the reset carries it.
    * - a D0 or MU change during a snapshot
      - The snapshot keeps the values of its beat 0. A new D0 restarts the history at the next
        good slot.
@@ -531,6 +537,9 @@ Where requests meet
    * - a framing error just before a main reset
      - The order is free. An error that has not yet been carried to the APB side when the main
        domain enters reset may not reach FRAME_ERR.
+   * - a framing error while the APB domain is in reset
+     - It sets FRAME_ERR within 40 ``pclk`` cycles after the reset ends. One not yet carried to
+       the APB side when the APB domain enters reset may be lost.
    * - an APB transfer and ``presetn``
      - A transfer does not complete while the APB domain is in reset, and one that is waiting
        completes after it with one wait state.

@@ -247,8 +247,8 @@ Readings of the specification
 * A restart request clears the history as soon as the earlier slots are done, so FILL reads 0
   after a framing error even before the next good slot.
 * A good slot that carries a new D0 restarts the history and becomes its first slot.
-* The late ``snap_last`` on beat 1,029 gives two framing errors (the missing one on beat 1,023
-  and the early one that ends the resynchronization).
+* The late ``snap_last`` on beat 1,029 gives one framing error, for the missing one on beat
+  1,023. The early one that ends the resynchronization raises no error of its own.
 * FILL changes only at a history restart or when a slot enters the history, and BUSY is 1 at
   both. So two STATUS reads in a row that both show BUSY = 0 must show the same FILL. The
   shortest busy period, a clear, lasts 256 ``clk`` cycles (about 30 ``pclk`` cycles), far longer
