@@ -59,7 +59,8 @@
       "+test=reset_main",
       "+test=reset_apb",
       "+test=apb",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=reset_cross"
     ]
   },
   "spec": "doc/spec.rst",

@@ -35,7 +35,7 @@ First round
      - APB accepts writes at once; a dirty flag and a four-phase transfer from a stable holding
        register; the main side acknowledges at once; the APB side resends after the main domain
        leaves reset and sends reset values after its own reset.
-     - bench runs ``test=reset_main`` and ``test=reset_apb``
+     - bench runs ``test=reset_main``, ``test=reset_apb`` and ``test=reset_cross``
    * - R3
      - A partial or misframed snapshot is never recovered: beats 0 to 499 followed by a new
        snapshot shift every later slot by 500 beats, and an early ``snap_last`` sends stale

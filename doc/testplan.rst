@@ -124,6 +124,19 @@ with a random phase. Cycle counts are at ``LANES`` = 2, where the steady period 
      - APB registers at reset values, the main domain disabled by the reset values while the
        slots past stage A finish; bit-exact output after reprogramming
      - R2, S2
+   * - ``test=reset_cross``
+     - A: ``rst_n`` low 2.3 us, falling 0 to 1.4 ``pclk`` periods after a WINDOW write (6 points),
+       CTRL = 0 written during it and a one-beat frame taken in the second cycle after it. B: the
+       same fall with no write, ``rst_n`` low 50 ns (16 points) and 2.0, 3.5 and 5.0 us (6 points
+       each), a full snapshot offered from the first allowed cycle. C: ``presetn`` low 1.5 us,
+       falling 500 and 800 ``clk`` cycles after a third good slot ends, STATUS read back to back
+       from the first cycle after it. D: a framing error 4.5 ns to 503 ns into an APB reset of
+       1 us (4 points). ``+case=A`` and so on select cases
+     - A: FRAME_ERR = 0, since the main domain holds ENABLE = 0 until the resend. B: that
+       snapshot dropped, later slots bit-exact. C: every read 0 or a status that the main domain
+       held within the last 40 ``pclk`` cycles, and FILL = 3 from 40 ``pclk`` cycles on. D: FRAME_ERR = 1 within 40 ``pclk`` cycles
+       after the reset and kept
+     - R2, S2
    * - ``test=apb``
      - unmapped and unaligned addresses, writes to ID, every byte strobe pattern that matters,
        back-to-back transfers, W1C of FRAME_ERR with and without ``apb_pstrb[0]``, STATUS reads
@@ -186,7 +199,8 @@ is the only survivor.
 Figures and timing
 ------------------
 
-On the RTL at ``LANES`` = 2 the runs gave these results (``+verilator+seed+1``).
+On the RTL at ``LANES`` = 2 the runs gave these results (``+verilator+seed+1``, one run at a time
+beside a layout run that used eight of the machine's 15 cores).
 
 .. list-table::
    :header-rows: 1
@@ -197,53 +211,56 @@ On the RTL at ``LANES`` = 2 the runs gave these results (``+verilator+seed+1``).
      - figures
    * - ``test=workload``
      - 294,296
-     - 1.8
+     - 3.2
      - slot_cycles 7,304, lanes 2, error 0.4504 to 0.0047 (factor 96)
    * - ``test=slow_source``
      - 80,286
-     - 0.6
+     - 0.9
      - slot_cycles 12,154 against 12,288
    * - ``test=backpressure``
      - 170,355
-     - 1.0
+     - 1.8
      -
    * - ``test=framing``
      - 164,287
-     - 0.9
+     - 1.6
      -
    * - ``test=config``
      - 258,599
-     - 1.5
+     - 2.6
      -
    * - ``test=reset_main``
-     - 207,868
+     - 171,723
      - 1.1
      -
    * - ``test=reset_apb``
      - 203,547
-     - 1.2
+     - 2.0
      -
    * - ``test=apb``
-     - 37,145
-     - 0.2
+     - 37,179
+     - 0.3
      -
    * - ``test=saturation``
      - 213,952
-     - 1.3
+     - 2.2
+     -
+   * - ``test=reset_cross``
+     - 233,229
+     - 2.2
      -
 
-The nine runs take about 9.5 s of CPU time together. The convergence factor of the workload run
+The ten runs take about 18 s of CPU time together. The convergence factor of the workload run
 is far above the reference model's 5.0 on its own channel, because our channel has less noise for
 its amplitude. The check uses the model's windows and its threshold.
 
 Readings of the specification
 -----------------------------
 
-* A configuration transfer that a main-domain reset cuts can complete in the first cycles after
-  the reset ends, so a snapshot whose beat 0 is taken then may run with the new configuration or
-  be dropped. The bench accepts both outcomes for that one slot (its predictions are zero either
-  way, since the history is empty) and does not compare FILL and SLOT until the next reset.
-  Without a transfer in flight, such a slot must be dropped.
+* A configuration transfer that a main-domain reset cuts is lost, and the resend cannot reach the
+  main domain within 16 ``clk`` cycles after the reset ends. So a snapshot whose beat 0 is taken
+  in those cycles must be dropped, with or without a transfer in flight, and a one-beat frame that
+  also ends in them is judged with the main copy's reset values.
 * A restart request clears the history as soon as the earlier slots are done, so FILL reads 0
   after a framing error even before the next good slot.
 * A good slot that carries a new D0 restarts the history and becomes its first slot.

@@ -177,7 +177,6 @@ module csip_tb;
   logic s_pslverr;
   logic [31:0] s_prdata;
   logic last_main_rst = 1;
-  bit transfer_cut = 0;
 
   always @(negedge clk) begin
     s_snap_valid = snap_valid;
@@ -189,8 +188,6 @@ module csip_tb;
     s_coef_data = coef_data;
     s_coef_last = coef_last;
     s_main_rst = main_in_reset;
-    if (armed && !last_main_rst && s_main_rst)
-      transfer_cut = config_settle != 0;
     if (armed && last_main_rst && !s_main_rst) begin
       main_release_cycle = cycle;
       config_settle = SETTLE_PCLK;
@@ -228,6 +225,11 @@ module csip_tb;
   int frame_err_settle = 0;
   longint main_release_cycle = -1000000;
 
+  // Framing errors while the APB domain is in reset
+  bit frame_err_after_apb_reset = 0;
+  longint frame_error_ps = -1;
+  bit frame_error_in_apb_reset = 0;
+
   // Ingest model
   int beat_index = 0;
   int slot_number = 0;
@@ -236,8 +238,6 @@ module csip_tb;
   int slot_d0;
   int slot_mu;
   bit slot_ready_rule;
-  bit slot_uncertain;
-  bit status_uncertain = 0;
   logic [63:0] slot_beats[1024];
   int last_good_slot = 0;
   int good_slots = 0;
@@ -254,7 +254,6 @@ module csip_tb;
 
   class expected_slot;
     int slot;
-    bit optional;
     logic [31:0] word[512];
   endclass
 
@@ -265,6 +264,7 @@ module csip_tb;
   // Output monitor
   bit seen_index[512];
   int seen_count = 0;
+  longint first_beat_ps[int];
   int slots_out = 0;
   longint beats_out = 0;
   coef_set partial;
@@ -302,8 +302,14 @@ module csip_tb;
   function automatic void framing_error();
     frame_errors++;
     if (main_enable) begin
-      shadow_frame_err = 1;
-      frame_err_settle = SETTLE_PCLK;
+      frame_error_ps = now_ps();
+      frame_error_in_apb_reset = apb_in_reset;
+      if (apb_in_reset) begin
+        frame_err_after_apb_reset = 1;
+      end else begin
+        shadow_frame_err = 1;
+        frame_err_settle = SETTLE_PCLK;
+      end
       request_restart();
     end
   endfunction
@@ -333,30 +339,10 @@ module csip_tb;
     good_slots++;
   endfunction
 
-  // A transfer cut by a main-domain reset may still complete in the first cycles after it, so a
-  // slot that starts there may run with the new configuration or be dropped. It is then due only
-  // if it appears, and since the history is empty its predictions are zero either way.
-  function automatic void uncertain_slot();
-    expected_slot entry;
-    if (reference.fill != 0)
-      fail("bench: uncertain slot with a history behind it");
-    entry = new;
-    entry.slot = (slot_number + 4) & 16'hFFFF;
-    entry.optional = 1;
-    for (int c = 0; c < 512; c++)
-      entry.word[c] = 0;
-    expected.push_back(entry);
-    status_uncertain = 1;
-  endfunction
-
   function automatic void ingest_beat(logic [63:0] data, logic last);
     if (beat_index == 0) begin
-      slot_uncertain = 0;
-      if (!config_settled() && config_differs()) begin
-        if (cycle - main_release_cycle > 16)
-          fail($sformatf("bench: slot %0d starts while a configuration change is in flight", slot_number));
-        slot_uncertain = transfer_cut;
-      end
+      if (!config_settled() && config_differs() && cycle - main_release_cycle > 16)
+        fail($sformatf("bench: slot %0d starts while a configuration change is in flight", slot_number));
       slot_ok = main_enable && !resync;
       slot_d0 = main_d0;
       slot_mu = main_mu;
@@ -366,13 +352,11 @@ module csip_tb;
     slot_beats[beat_index] = data;
 
     if (last || beat_index == 1023) begin
-      if (!config_settled() && config_differs())
+      if (!config_settled() && config_differs() && cycle - main_release_cycle > 16)
         fail($sformatf("bench: slot %0d ends while a configuration change is in flight", slot_number));
       if (last && beat_index == 1023) begin
         if (slot_ok && main_enable && !resync)
           good_slot();
-        else if (slot_uncertain && !resync)
-          uncertain_slot();
         else
           dropped_slots++;
         resync = 0;
@@ -401,8 +385,9 @@ module csip_tb;
     main_d0 = 0;
     main_mu = 3;
     last_good_slot = 0;
-    status_uncertain = 0;
-    reference.clear();
+    // A full clear in every reset cycle slows long resets, so it is skipped once nothing is left.
+    if (reference.fill != 0 || reference.history_d0 >= 0 || reference.restart_pending)
+      reference.clear();
     expected.delete();
     for (int c = 0; c < 512; c++)
       seen_index[c] = 0;
@@ -413,10 +398,10 @@ module csip_tb;
     expected_slot head;
     int slot;
     int index;
-    while (seen_count == 0 && expected.size() != 0 && expected[0].optional && data[63:48] != expected[0].slot)
-      void'(expected.pop_front());
-    if (expected.size() == 0)
+    if (expected.size() == 0) begin
       fail($sformatf("unexpected output beat %h (no slot is due)", data));
+      return;
+    end
     head = expected[0];
     slot = data[63:48];
     index = data[40:32];
@@ -431,8 +416,10 @@ module csip_tb;
     seen_index[index] = 1;
     seen_count++;
     beats_out++;
-    if (seen_count == 1)
+    if (seen_count == 1) begin
       partial = new;
+      first_beat_ps[slot] = now_ps();
+    end
     partial.value[index] = unpack_sample(data[31:0]);
     if (seen_count == 512) begin
       if (!last)
@@ -512,6 +499,11 @@ module csip_tb;
         frame_err_settle = 0;
       end else if (last_apb_rst) begin
         config_settle = SETTLE_PCLK;
+        if (frame_err_after_apb_reset) begin
+          shadow_frame_err = 1;
+          frame_err_settle = SETTLE_PCLK;
+          frame_err_after_apb_reset = 0;
+        end
       end
       if (!s_apb_rst && !main_in_reset) begin
         if (config_settle > 0) begin
@@ -699,8 +691,6 @@ module csip_tb;
     end else if (idle) begin
       if (data[0] || data[2])
         fail($sformatf("STATUS %h: MAIN_RESET or BUSY set while idle", data));
-      if (status_uncertain)
-        return;
       if (data[7:4] != reference.visible_fill())
         fail($sformatf("STATUS.FILL is %0d, expected %0d", data[7:4], reference.visible_fill()));
       if (data[31:16] != last_good_slot)
@@ -778,36 +768,12 @@ module csip_tb;
       @(posedge clk);
   endtask
 
-  function automatic bit only_optional_due();
-    foreach (expected[i])
-      if (!expected[i].optional)
-        return 0;
-    return expected.size() != 0;
-  endfunction
-
-  // Once the main domain is idle, an optional slot that has not appeared never will.
-  task automatic settle_optional();
-    logic [31:0] data;
-    bit error;
-    wait_clk(1500);
-    wait_pclk(SETTLE_PCLK);
-    apb_align();
-    do begin
-      apb_transfer(0, ADDR_STATUS, 0, 0, data, error);
-    end while (data[2]);
-    wait_clk(300);
-    if (seen_count == 0 && only_optional_due())
-      expected.delete();
-  endtask
-
   // Waits until every due slot has left and the ingest is between slots.
   task automatic wait_drained(int limit = 40000);
     longint start;
     wait_source_idle();
     start = cycle;
     while (expected.size() != 0 || beat_index != 0) begin
-      if (seen_count == 0 && beat_index == 0 && only_optional_due())
-        settle_optional();
       @(posedge clk);
       if (cycle - start > limit)
         fail($sformatf("%0d slots still due after %0d cycles (%0d of the first seen)", expected.size(), limit, seen_count));
@@ -1590,6 +1556,269 @@ module csip_tb;
     pass();
   endtask
 
+  // Resets across the crossings
+
+  function automatic bit case_selected(string cases, byte name);
+    for (int i = 0; i < cases.len(); i++)
+      if (cases[i] == name)
+        return 1;
+    return 0;
+  endfunction
+
+  // Point k of n, spread over 0 to 1.4 pclk periods with a random place within its step
+  function automatic longint cross_phase_ps(int k, int n);
+    longint span;
+    span = 14 * 2 * pclk_half_ps / 10;
+    return (longint'(k) * span + $urandom_range(0, int'(span) - 1)) / n;
+  endfunction
+
+  task automatic wait_apb_release();
+    wait (!presetn);
+    wait (presetn);
+    @(posedge pclk);
+    while (apb_in_reset)
+      @(posedge pclk);
+  endtask
+
+  // A one-beat frame right after the main reset is taken before the resend, which carries
+  // CTRL = 0, so its early snap_last must not count as a framing error.
+  task automatic cross_config_word(longint offset_ps);
+    snapshot single;
+    logic [31:0] data;
+    single = new(1);
+    single.beat[0] = {$urandom, $urandom};
+    pause_between_slots();
+    configure(1, 3, 2);
+    apb_write(ADDR_STATUS, 32'h2, 4'h1);
+    wait_pclk(20);
+
+    apb_align();
+    apb_write(ADDR_WINDOW, 4);
+    fork
+      begin
+        #(offset_ps * 1ps);
+        reset_pulse(1, 0, 2300000, single);
+      end
+      begin
+        wait (!rst_n);
+        #(300ns);
+        apb_align();
+        apb_write(ADDR_CTRL, 0);
+      end
+    join
+    wait_source_idle();
+    if (slot_start_cycle[0] - main_release_cycle > 3)
+      fail($sformatf("bench: case A frame taken %0d cycles after the main reset", slot_start_cycle[0] - main_release_cycle));
+
+    wait_pclk(60);
+    apb_align();
+    apb_read(ADDR_STATUS, data);
+    if (data[1])
+      fail($sformatf("case A, rst_n %0d ps after the WINDOW write: STATUS %h has FRAME_ERR set by a frame taken before the resend",
+                     offset_ps, data));
+    check_status(0);
+  endtask
+
+  // The full snapshot offered from the first cycle after the main reset is dropped, and the
+  // next ones are predicted. Slots leave in order, so once slot 1 has started to leave, slot 0
+  // can no longer appear. Without a drain the next reset cuts slot 1 short.
+  task automatic cross_first_slot(longint offset_ps, longint length_ps, int d0, int follow, bit drain);
+    longint start;
+    longint beats_before;
+    pause_between_slots();
+    apb_align();
+    apb_write(ADDR_WINDOW, d0);
+    stim.window_offset = d0;
+    #(offset_ps * 1ps);
+    reset_pulse(1, 0, length_ps, next_snapshot());
+    run_slots(follow);
+    if (drain) begin
+      idle_status();
+    end else begin
+      wait_source_idle();
+      beats_before = beats_out;
+      start = cycle;
+      while (beats_out < beats_before + 16) begin
+        @(posedge clk);
+        if (cycle - start > 5000)
+          fail("case B: slot 1 does not leave");
+      end
+    end
+    if (good_slot_list[good_slot_list.size() - 1] != follow || last_good_slot != follow)
+      fail($sformatf("bench: case B expected slots 1 to %0d good, last good slot %0d", follow, last_good_slot));
+  endtask
+
+  // STATUS is read back to back from the first pclk cycle after an APB reset. Each read shows
+  // zero in BUSY, FILL and SLOT, or a word the main domain held within the last 40 pclk cycles,
+  // and from 40 cycles on the current one.
+  task automatic poll_status_after_apb_reset(int slot, int previous_slot);
+    logic [31:0] data;
+    bit error;
+    longint release_ps;
+    longint sample_ps;
+    longint window_ps;
+    int output_slot;
+    bit zero;
+    bit current;
+    bit earlier;
+    window_ps = 2 * pclk_half_ps * SETTLE_PCLK;
+    output_slot = (slot + 4) & 16'hFFFF;
+    wait_apb_release();
+    release_ps = now_ps();
+    for (int i = 1; i <= 30; i++) begin
+      apb_transfer(0, ADDR_STATUS, 0, 0, data, error);
+      sample_ps = now_ps() - pclk_half_ps;
+      if (error || data[1:0] != 0 || data[3] || data[15:8] != 0)
+        fail($sformatf("STATUS %h in read %0d after the APB reset", data, i));
+      zero = !data[2] && data[7:4] == 0 && data[31:16] == 0;
+      current = data[2] && data[7:4] == 3 && data[31:16] == slot;
+      earlier = data[2] && data[7:4] == 2 && (data[31:16] == previous_slot || data[31:16] == slot)
+                && (!first_beat_ps.exists(output_slot) || sample_ps - first_beat_ps[output_slot] <= window_ps);
+      if (i == 1)
+        $display("bench: case C first read %h, %0d ns after the first beat of slot %0d", data,
+                 first_beat_ps.exists(output_slot) ? (sample_ps - first_beat_ps[output_slot]) / 1000 : -1, output_slot);
+      if (!(zero || current || earlier))
+        fail($sformatf("case C: STATUS %h in read %0d after the APB reset is neither zero nor a status of the last 40 pclk cycles (FILL 3, SLOT %0d)",
+                       data, i, slot));
+      if (!current && sample_ps - release_ps > window_ps)
+        fail($sformatf("case C: STATUS %h in read %0d, %0d ns after the APB reset, without the main domain's status",
+                       data, i, (sample_ps - release_ps) / 1000));
+    end
+  endtask
+
+  // The third slot is in its delay transform when presetn falls, so the status word captured
+  // before the reset still shows FILL = 2.
+  task automatic cross_status_word(int delay_cycles);
+    int previous_slot;
+    int slot;
+    int good_before;
+    pause_between_slots();
+    apb_align();
+    apb_write(ADDR_CTRL, 0);
+    apb_write(ADDR_CTRL, 1);
+    wait_settled();
+    run_slots(2);
+    idle_status();
+    if (reference.visible_fill() != 2)
+      fail("bench: case C starts without two slots in the history");
+
+    previous_slot = last_good_slot;
+    good_before = good_slots;
+    send(next_snapshot());
+    while (good_slots == good_before)
+      @(posedge clk);
+    slot = last_good_slot;
+    wait_clk(delay_cycles);
+    if (first_beat_ps.exists((slot + 4) & 16'hFFFF))
+      fail("bench: case C slot leaves before the APB reset");
+    fork
+      reset_pulse(0, 1, 1500000);
+      poll_status_after_apb_reset(slot, previous_slot);
+    join
+
+    wait_settled();
+    configure(1, 2, 3);
+    idle_status();
+  endtask
+
+  // Rule: a framing error while the APB domain is in reset sets FRAME_ERR within 40 pclk cycles
+  // after the reset ends. The main domain keeps ENABLE = 1 until the reset values are resent.
+  task automatic cross_error_in_apb_reset(longint delay_ps);
+    snapshot frame;
+    logic [31:0] data;
+    bit error;
+    bit seen;
+    longint domain_reset_ps;
+    longint release_ps;
+    longint sample_ps;
+    pause_between_slots();
+    configure(1, 0, 3);
+    apb_write(ADDR_STATUS, 32'h2, 4'h1);
+    wait_pclk(8);
+    check_status(0);
+    frame = next_snapshot();
+    frame.last_at = 1;
+    frame.beat = new[2](frame.beat);
+    frame_error_ps = -1;
+
+    fork
+      reset_pulse(0, 1, 1000000);
+      begin
+        wait (!presetn);
+        wait (apb_in_reset);
+        domain_reset_ps = now_ps();
+        #(delay_ps * 1ps);
+        send(frame);
+      end
+      begin
+        wait_apb_release();
+        release_ps = now_ps();
+        seen = 0;
+        for (int i = 1; i <= 30; i++) begin
+          apb_transfer(0, ADDR_STATUS, 0, 0, data, error);
+          sample_ps = now_ps() - pclk_half_ps;
+          if (data[1])
+            seen = 1;
+          else if (seen)
+            fail($sformatf("case D: STATUS.FRAME_ERR fell again in read %0d", i));
+          else if (sample_ps - release_ps > 2 * pclk_half_ps * SETTLE_PCLK)
+            fail($sformatf("case D: STATUS %h, %0d ns after the APB reset, without the framing error from %0d ns into it",
+                           data, (sample_ps - release_ps) / 1000, (frame_error_ps - domain_reset_ps) / 1000));
+        end
+      end
+    join
+    if (frame_error_ps < 0 || !frame_error_in_apb_reset)
+      fail("bench: case D framing error outside the APB domain reset");
+    $display("bench: case D framing error %0d ps into the APB domain reset", frame_error_ps - domain_reset_ps);
+
+    apb_align();
+    apb_write(ADDR_STATUS, 32'h2, 4'h1);
+    wait_settled();
+    check_status(0);
+  endtask
+
+  task automatic test_reset_cross();
+    string cases;
+    int lengths_ns[3] = '{2000, 3500, 5000};
+    if (!$value$plusargs("case=%s", cases))
+      cases = "ABCD";
+    stim.noise_amplitude = 100;
+
+    if (case_selected(cases, "A")) begin
+      $display("bench: case A, configuration word from before a main reset");
+      for (int k = 0; k < 6; k++)
+        cross_config_word(cross_phase_ps(k, 6));
+    end
+
+    if (case_selected(cases, "B")) begin
+      $display("bench: case B, first snapshot after a main reset");
+      configure(1, 3, 2);
+      for (int k = 0; k < 16; k++)
+        cross_first_slot(cross_phase_ps(k, 16), 50000, k % 4, 1, k == 15);
+      for (int k = 0; k < 6; k++)
+        cross_first_slot(cross_phase_ps(k, 6), longint'(lengths_ns[k % 3]) * 1000, 4 + k % 2, k == 5 ? 5 : 1, k == 5);
+    end
+
+    if (case_selected(cases, "C")) begin
+      $display("bench: case C, status word from before an APB reset");
+      configure(1, 2, 3);
+      cross_status_word(500);
+      cross_status_word(800);
+    end
+
+    if (case_selected(cases, "D")) begin
+      $display("bench: case D, framing error during an APB reset");
+      cross_error_in_apb_reset(500000);
+      for (int k = 0; k < 3; k++)
+        cross_error_in_apb_reset(longint'(k) * 2 * pclk_half_ps + 2 * pclk_half_ps / 5);
+    end
+
+    configure(1, 0, 3);
+    run_slots(1);
+    idle_status();
+    pass();
+  endtask
+
   task automatic run_test();
     start_up();
     $display("bench: test %s, LANES = %0d, clk %.5f ns, pclk %.3f ns", test_name, lanes, clk_period_ns, pclk_period_ns);
@@ -1603,6 +1832,7 @@ module csip_tb;
       "reset_apb": test_reset_apb();
       "apb": test_apb();
       "saturation": test_saturation();
+      "reset_cross": test_reset_cross();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
