@@ -192,9 +192,9 @@ them are now caught:
 
 The third, bit 3 of the weight clear address inverted, is an equivalent mutant. The clear writes
 zero to every address of a weight bank exactly once, and inverting one address bit only changes
-the order of those writes, so no output can differ. It is not tested. With the nine runs, 29 of
+the order of those writes, so no output can differ. It is not tested. With the ten runs, 29 of
 the 30 mutants drawn over all modules and all 20 drawn in control logic are caught, and this one
-is the only survivor.
+is the only survivor (sign-off's bench, coverage and mutant checks on commit 70a7742).
 
 Figures and timing
 ------------------
