@@ -372,6 +372,16 @@ run stage by stage outside make.
      - 0 (router and sign-off's routing check)
      - 14,509.2
      - signoff-f4
+   * - f5
+     - a642c95
+     - ``make signoff THREADS=8 RUN_NAME=f5`` from a clean clone, the mended crossings: through the routed views; the ECO's first round (6 hold buffers, 169 nets) stopped on a pin without access in three route attempts, the fourth unfinished; no final database or sign-off
+     - +24.5 (SS, routed, flow's extraction)
+     - 0
+     - +5.8 (FF, routed, flow's extraction)
+     - 0
+     - 0 (router); router check clean
+     - n/a
+     - signoff-f5
    * - w2a
      - trial on f2's placement
      - tree stage, clock nets on M5 to M7. Latest ``clk`` register 401.7 ps, worst clock pin 118.2 ps (SS, global routes)

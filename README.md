@@ -18,10 +18,21 @@ command exited 0. `signoff run signoff/csip.toml --release` then passed on the s
 Release 1.0 (run f1) stays signed off on its own database; a later rebuild of it ended
 `SIGNOFF FAIL` on one routing marker (see Releases).
 
+**The RTL after release 1.1 is not signed off.** Both crossings of release 1.1 could take a word
+from before a reset of the receiving domain in the first cycle after that reset (the configuration
+from before a main reset, the status from before an APB reset). Commit a642c95 mends them: each
+receiving side holds its acknowledge high while its own domain is in reset, and the bench run
+`test=reset_cross` fails on the old RTL and passes on the new. Run f5, a clean-clone
+`make signoff` of the mended RTL, passed every stage through routing but stopped in the ECO's
+detailed route (three stops on pins without access, DRT-1231), so it has no final database and no
+sign-off ([runs/signoff-f5.rst](runs/signoff-f5.rst)). Release 1.1's database carries the old
+crossings.
+
 ## Targets and results
 
-Figures are from the runs named, recorded in [runs/runs.rst](runs/runs.rst). Timing figures are
-sign-off's, extracted, with 5% OCV. Run f4 is `make signoff THREADS=8 RUN_NAME=f4` in a clean clone
+Figures are from the runs named, recorded in [runs/runs.rst](runs/runs.rst). They are release
+1.1's, built from the RTL before the mend of the crossings; the mended RTL has no sign-off figures
+yet. Timing figures are sign-off's, extracted, with 5% OCV. Run f4 is `make signoff THREADS=8 RUN_NAME=f4` in a clean clone
 of commit 7dae817; its stages are listed in [runs/signoff-f4.rst](runs/signoff-f4.rst).
 
 | target | specification | measured | run | state |
@@ -69,7 +80,8 @@ unbuffered ports; the back-end procedures in one file; a name of its own for eve
 commit's `signoff/pending` still held the project row for the clock-path slew, which run f4 met;
 the row was then removed, and no item is pending.
 
-Work toward release 1.2 (after 7d7e28b, not yet released or signed off): run f4's 5,512 hold
+Work toward release 1.2 (after 7d7e28b, not yet released or signed off; its targets wait behind
+the crossing defect): run f4's 5,512 hold
 buffers were counted by endpoint and stage and traced to their causes
 ([runs/hold-f4.rst](runs/hold-f4.rst)); the tree stage stitches the scan chains again in the order
 of the tree, the routing stage repairs hold to 15 ps on global routes with 8 ps more at the SRAM
@@ -82,7 +94,16 @@ and 400 on scan paths. The trials are in [runs/hold-h2.rst](runs/hold-h2.rst).
 
 Open or thin, and written down:
 
-- Release 1.2 has not been built, and nothing after 7d7e28b has been signed off. Trial h3 ran the
+- The mended crossings (a642c95) are not signed off, and nothing after 7d7e28b has been. Run f5
+  built them through routing: 742 hold buffers at the tree stage and 868 on global routes (1,610 in
+  the routed netlist, 206 on scan paths, counted by hand with `flow/checks/hold_buffers.py`; f4 had
+  2,794 there), routed SS setup +24.5 ps and FF hold +5.8 ps on the flow's extraction. Its ECO
+  round repaired 7 endpoints with 6 hold buffers and 4 slew buffers, 169 nets to reroute, but the
+  router's whole-block pass stopped on a pin without access in each of three attempts, every time
+  on a new pin (the second and third in its third iteration, after 52 and 58 minutes). The next
+  step is an ECO route that the clear step does not have to chase pin by pin; it is not written.
+  Gate-level simulation and the equivalence checks have not run on a netlist of the mended RTL.
+- Release 1.2 has not been built. Trial h3 ran the
   new tree stage, a routing stage at 13 ps and the ECO's first round on run f4's placement. A
   sign-off rehearsal (`signoff run`, not recorded) on its routed database, before the ECO, failed
   equivalence, rtl and gate-level simulation at 28 registers, because h3's restitch had moved
@@ -193,6 +214,7 @@ block.
 | 1.1 | 9c1f491 | f2 | none: the run was killed for memory in the ECO | not built |
 | 1.1 | 10c10b6 | f3 | none: stopped by hand in its third ECO round, which only the tied outputs had started | not built |
 | 1.1 | 7dae817 | f4 | `SIGNOFF PASS`, every own check passing; `--release` then `SIGNOFF PASS` on the same build | not built |
+| none | a642c95 | f5 | none: the ECO's detailed route stopped on pins without access three times; no final database | not built |
 
 Release 1.0 is the database of run f1. `make signoff` from a clean checkout gave `SIGNOFF PASS`
 with every own check passing, `signoff run signoff/csip.toml --release` then passed on the same
@@ -217,6 +239,13 @@ limits beside it, nothing pulled in and nothing stopped, 13:14:12 to 19:30:13 UT
 setup at SS +31.8 ps (f1: +39.9), hold at FF +11.0 ps (+3.8), `clk` skew 36.2 ps (50.0), insertion
 388.8 ps (396.9), worst clock-network pin 49.0 ps against the 60 ps limit (f1, measured after it
 against the limit set since: 109.9 ps), 113,145 placed cells (109,738).
+
+Run f5 is `make signoff THREADS=8 RUN_NAME=f5` in a clean clone of a642c95, the mended crossings,
+from 08:08:39 UTC on 2026-12-27. The clone was fast-forwarded during the routing stage to commits
+that change only the bench, its list in `design.json` and documents. The ECO's fourth and last
+route attempt was still running when the session's records were written. The ECO is a stage of the
+flow and runs on every build, so no script or patch of an earlier ECO or metal change stands
+outside it.
 
 Two earlier runs of release 1.1 did not finish. Run f2 (9c1f491) was killed for memory in its
 second ECO round while other jobs ran beside it ([runs/signoff-f2.rst](runs/signoff-f2.rst)). Run
