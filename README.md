@@ -103,6 +103,12 @@ Open or thin, and written down:
   on a new pin (the second and third in its third iteration, after 52 and 58 minutes). The next
   step is an ECO route that the clear step does not have to chase pin by pin; it is not written.
   Gate-level simulation and the equivalence checks have not run on a netlist of the mended RTL.
+- The APB side's kept error bit (a status word whose request rises while the APB domain is in
+  reset) is not reached by any bench run. With it removed from a copy of the RTL, the run
+  `test=reset_cross` still passed, with case D's framing errors 4.5 ns to 503 ns into the reset and,
+  in a trial version of the run, 32 more from 2.5 ns to 10.9 ns after its start. It serves only a word launched in
+  about the first two `clk` cycles of the APB domain reset, before the main domain sees the held
+  acknowledge, and the bench has no way to place an error there.
 - Release 1.2 has not been built. Trial h3 ran the
   new tree stage, a routing stage at 13 ps and the ECO's first round on run f4's placement. A
   sign-off rehearsal (`signoff run`, not recorded) on its routed database, before the ECO, failed
