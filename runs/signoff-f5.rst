@@ -88,7 +88,8 @@ Stage ends are the times of the stage stamps and reports in the clone's ``build/
    * - attempt 4
      - (not finished)
      -
-     - started at 13:18:39
+     - started at 13:18:39; at 14:01 it was in its second iteration, with 1,986 markers after
+       the first
 
 The pin access step of each attempt reported no pin without an access point
 (``#stdCellPinNoAp = 0`` over 117,352 instances in attempt 2's log). The pins lose their access
@@ -155,7 +156,8 @@ after the routing stage, by hand. Beside the run, at two to four threads: sign-o
 bench, coverage and mutant checks in the project checkout at 70a7742 (08:53 to 09:09, all passed),
 sign-off's crossings check on the clone's floorplan database (passed) and its early run on the
 stitched database (passed), the four-state reset check, RTL against the model at ``LANES`` = 2, 4
-and 6, and from 13:18 a CI run in a fresh clone of c9bb603. Gate-level simulation and the
+and 6, and a CI run (``.ci/run``) in a fresh clone of c9bb603, 13:18:45 to 14:02:29, which ended
+"7 passed, 0 failed" and left the checkout unmodified. Gate-level simulation and the
 equivalence checks of the mended RTL ran on no netlist.
 
 The routed layout of run f5 before the ECO, as ``flow/final.tcl`` drew it
