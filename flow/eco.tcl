@@ -189,10 +189,8 @@ if {!$clock_round && !$timing_round} {
     }
     csip_connect_supplies
 
-    # Wires of every net whose pins changed or moved go, and are routed again.
-    # So do the nets of the cells beside a changed one: a first ECO run
-    # stopped with DRT-1231 (no access point) on the untouched scan-enable
-    # pin of a flop next to new hold buffers.
+    # Every net whose pins changed or moved loses its wires here and gets new
+    # guides; the ECO's routing session then routes all signal nets again.
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -202,15 +200,14 @@ if {!$clock_round && !$timing_round} {
         }
         lappend changed $inst
     }
-    set neighbours [back_neighbours $block $changed 1.0]
     set touched {}
-    foreach inst [concat $changed $neighbours] {
+    foreach inst $changed {
         back_touch_nets touched $inst
     }
-    lappend lines "eco: [llength $changed] cells changed, [llength $neighbours] beside them"
+    lappend lines "eco: [llength $changed] cells changed"
     back_clear_wires $touched
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-    lappend lines "eco: [dict size $touched] nets to reroute"
+    lappend lines "eco: [dict size $touched] nets with new guides"
 }
 
 set channel [open $reports/eco_$round.txt w]

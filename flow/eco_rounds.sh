@@ -23,24 +23,7 @@ for round in $(seq 1 "$rounds"); do
         break
     fi
 
-    # A route stopped at a pin without access starts again from the
-    # repaired database with that pin's nets cleared, at most three times.
-    for attempt in 1 2 3 4; do
-        status=0
-        CSIP_ECO_STEP=route CSIP_ECO_ROUND=$round CSIP_ECO_ATTEMPT=$attempt CSIP_DB_IN=$repaired CSIP_DB_OUT=$out \
-            "${openroad_run[@]}" flow/eco_route.tcl || status=$?
-        if [ "$status" -eq 0 ]; then
-            break
-        fi
-        if [ "$status" -ne 3 ] || [ "$attempt" -eq 4 ]; then
-            echo "eco_rounds.sh: round $round, route attempt $attempt failed with status $status" >&2
-            exit 1
-        fi
-        cleared=$build/eco/6_eco_${round}_repair_$attempt.odb
-        CSIP_ECO_STEP=clear CSIP_ECO_ROUND=$round CSIP_DB_IN=$repaired CSIP_DB_OUT=$cleared \
-            "${openroad_run[@]}" flow/eco_route.tcl
-        repaired=$cleared
-    done
+    CSIP_ECO_ROUND=$round CSIP_DB_IN=$repaired CSIP_DB_OUT=$out "${openroad_run[@]}" flow/eco_route.tcl
 
     CSIP_DB_OUT=$out CSIP_CHECK_NAME=eco_$round CSIP_SPEF_OUT=$build/eco/6_eco_$round.spef \
         "${openroad_run[@]}" flow/route_check.tcl
