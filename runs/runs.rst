@@ -373,14 +373,14 @@ run stage by stage outside make.
      - 14,509.2
      - signoff-f4
    * - f5
-     - a642c95
-     - ``make signoff THREADS=8 RUN_NAME=f5`` from a clean clone, the mended crossings: through the routed views; the ECO's first round (6 hold buffers, 169 nets) stopped on a pin without access in three route attempts, the fourth unfinished; no final database or sign-off
-     - +24.5 (SS, routed, flow's extraction)
+     - a642c95 to the routed views, 3dcf640 from the ECO
+     - release 1.2 from a clean clone, ``make signoff THREADS=8 RUN_NAME=f5``, in two parts: through the routed views at a642c95, where the ECO's route started on the routed wires stopped on pins without access; then, fast-forwarded to 3dcf640, the ECO (one round routing every signal net from its guides, a second that found nothing), hand-off views, own checks and sign-off; ``SIGNOFF PASS``
+     - +26.2 (SS, sign-off)
      - 0
-     - +5.8 (FF, routed, flow's extraction)
+     - +10.3 (FF, sign-off)
      - 0
-     - 0 (router); router check clean
-     - n/a
+     - 0 (router and sign-off's routing check)
+     - 14,242.1
      - signoff-f5
    * - w2a
      - trial on f2's placement
