@@ -6,8 +6,8 @@ fakeram_256x64 macros inside. It takes snapshots from the channel estimator on i
 gives predicted coefficients to the report encoder on its east edge, and has its register file,
 clocks, resets and scan ports on its south edge. The specification derives the outline (section
 Floorplan, power and clock tree), and the interface specification gives the behaviour at every
-port. Every figure on this page comes from run f1 of the runs table, the closing ``make signoff``
-of commit 4f9ef84 from a clean checkout, unless it names another run.
+port. Every figure on this page comes from run f5 of the runs table, the ``make signoff`` that signed
+off release 1.2 (commit 3dcf640), unless it names another run.
 
 Outline and pins
 ----------------
@@ -15,7 +15,7 @@ Outline and pins
 Signal pins sit on the die edge, each a 0.084 um by 0.024 um shape. The pin placer orders the pins
 of a group by the placed cells, so the order and the exact positions along an edge come from the
 LEF of each build (``csip_pins.tsv`` in the hand-off folder lists them). The spans below are those
-of run f1.
+of run f5, at the pins' centres.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ of run f1.
      - ``snap_data[63:0]`` in
      - 64
      - M4
-     - 15.42 to 33.56
+     - 16.00 to 34.14
    * - west
      - ``snap_valid``, ``snap_last`` in, ``snap_ready`` out
      - 3
@@ -39,7 +39,7 @@ of run f1.
      - ``coef_data[63:0]`` out
      - 64
      - M4
-     - 3.32 to 61.50
+     - 7.64 to 61.50
    * - east
      - ``coef_valid``, ``coef_last`` out, ``coef_ready`` in
      - 3
@@ -55,28 +55,28 @@ of run f1.
        ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``
      - 54
      - M5
-     - 91.74 to 136.38
+     - 91.74 to 135.52
    * - south
      - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - 34
      - M5
-     - 134.94 to 153.08
+     - 134.36 to 161.72
    * - south
      - ``pclk``, ``presetn``, ``rst_n``
      - 3
      - M5
-     - 135.52 to 166.91
+     - 136.67 to 177.56
    * - south
      - ``scan_out[15:0]``
      - 16
      - M5
-     - 124.28 to 128.60
+     - 149.92 to 155.68
 
 The west and east pins lie beside the logic band under the macros, and the south pins in the
 middle third of the edge. Signals inside use M2 to M7, and M8 and M9 carry only supply.
 
 The abstract obstructs every layer from M1 to M9 over the full width of the block, from the south
-edge up to the highest shape inside it. In run f1 that is y = 195.143 um, so the top 1.417 um
+edge up to the highest shape inside it. In run f5 that is y = 194.999 um, so the top 1.561 um
 of the outline is left open. The block has nothing there, so the chip can route through the strip
 as through any free area. Everywhere else the chip routes nothing across the block.
 
@@ -104,9 +104,9 @@ every strap.
 
 The specification limits the static drop to 3% per rail, with each SRAM counted at 3 mW. In a
 hierarchy the drops of the levels add, so the 3% is shared between the chip grid and the block.
-The sign-off IR check of run f1 fed every M9 strap at 0.7 V and read a worst drop of 7.99 mV
-(1.14%) on VDD and 8.33 mV (1.19%) on VSS, at the 152.2 mW of the bench's workload. That leaves
-the chip 13.0 mV (1.86%) on VDD and 12.7 mV (1.81%) on VSS from its supply to the straps. The
+The sign-off IR check of run f5 fed every M9 strap at 0.7 V and read a worst drop of 7.99 mV
+(1.14%) on VDD and 7.41 mV (1.06%) on VSS, at the 152.2 mW of the bench's workload. That leaves
+the chip 13.0 mV (1.86%) on VDD and 13.6 mV (1.94%) on VSS from its supply to the straps. The
 block's figure rests on the typical-only SRAM model (see Timing views) and on the workload's
 activity.
 
@@ -119,15 +119,15 @@ Clocks and resets
    * - port
      - functional mode
      - scan shift
-     - insertion to the registers (mean at SS and FF, run f1)
+     - insertion to the registers (mean at SS and FF, run f5)
    * - ``clk``
      - 860.16 MHz (1,162.57 ps)
      - 100 MHz
-     - 361.0 and 241.6 ps
+     - 348.3 and 230.3 ps
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz
-     - 130.4 and 82.7 ps
+     - 129.0 and 82.2 ps
    * - ``rst_n``
      - main-domain reset, active low, asynchronous
      -
@@ -190,9 +190,9 @@ is 0 everywhere, so the block closes hold against data that changes right at the
      - 5.0 ns
 
 The channel estimator and the report encoder sit close to the block, which is why the budgets
-apply in both directions of each interface. The registers on port paths sat within 18.6 ps of
-the mean clock arrival in run f1 (sign-off's port skew figure). The mean ``clk`` insertion at TT
-was 283.5 ps (``pclk`` 99.2 ps).
+apply in both directions of each interface. The registers on port paths sat within 12.4 ps of
+the mean clock arrival in run f5 (sign-off's port skew figure). The mean ``clk`` insertion at TT
+was 271.6 ps (``pclk`` 98.4 ps).
 
 The ports are held to the transition limits that the block keeps inside (specification, section
 Transition limits), and the hand-off SDCs carry them.
@@ -235,7 +235,7 @@ arc. The conditions are those of the kit's Liberty headers.
 
 Each model holds setup and hold at every input that reaches a register, setup alone at ``rst_n``
 and ``presetn``, clock to output at every output driven by a register, and the insertion of both
-clock trees. In run f1 that is 106 setup, 104 hold, 103 clock-to-output and 4 clock-tree arcs in
+clock trees. In run f5 that is 106 setup, 104 hold, 103 clock-to-output and 4 clock-tree arcs in
 each model. The 33 inputs that reach no cell (``apb_pprot``, ``apb_pstrb[3:1]`` and
 ``apb_pwdata[31:5]``) and the 14 outputs driven by tie cells (``coef_data[47:41]``,
 ``apb_prdata[8]`` and ``apb_prdata[15:10]``) have no arcs. ``scan_en`` is held at 0, so it is
@@ -333,7 +333,7 @@ set, and takes the one output folder as its only argument.
      - the kit's cell LEF of each flavor, with the same cells removed and the physical-only cells
        (taps, fillers) kept
    * - ``approved_cells.txt``
-     - the approved cells, one a line (297 in run f1)
+     - the approved cells, one a line (297 in run f5)
    * - ``physical_cells.txt``
      - the physical-only cells (30)
    * - ``removed_cells.txt``
@@ -352,7 +352,7 @@ database against the same folder:
 
 It counts approved, physical-only and macro instances, lists every other cell with its first
 instances, and ends with PASS or FAIL (exit 1). ``make handoff`` runs it on every netlist of the
-run and writes one report, ``cells_compliance.txt``. In run f1 it read:
+run and writes one report, ``cells_compliance.txt``. In run f5 it read:
 
 .. list-table::
    :header-rows: 1
@@ -363,28 +363,28 @@ run and writes one report, ``cells_compliance.txt``. In run f1 it read:
      - macros
      - other cells
    * - synthesis
-     - 101,248
+     - 101,075
      - 0
      - 24
      - 0
    * - detailed placement
-     - 101,314
+     - 103,765
      - 8,417
      - 24
      - 0
    * - clock tree
-     - 107,984
+     - 107,195
      - 8,417
      - 24
      - 0
    * - routed, before the ECO
-     - 108,120
-     - 590,592
+     - 108,901
+     - 577,890
      - 24
      - 0
    * - final, after the ECO
-     - 109,738
-     - 586,633
+     - 108,911
+     - 577,865
      - 24
      - 0
 
@@ -394,7 +394,7 @@ Scan
 ----
 
 The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk`` (676 or 677 flops each) and
-chain 15 by ``pclk`` (84 flops). No chain mixes the clocks, because the approved cell list has no
+chain 15 by ``pclk`` (86 flops). No chain mixes the clocks, because the approved cell list has no
 latch for a lockup stage, so the chip must not join a ``clk`` chain to the ``pclk`` chain without
 a lockup of its own. Every chain enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. Each scan
 flop has only an inverting output, so the shift data inverts at every flop, and a chain with an
@@ -460,10 +460,9 @@ What the chip must provide
 Open items
 ----------
 
-The block is signed off. Run f1, a ``make signoff`` from a clean checkout, ended ``SIGNOFF PASS``
-with every one of the project's own checks passing. The thinnest figures are the hold slack at FF
-(+3.8 ps) and the ``clk`` insertion at SS (396.9 ps against the 400 ps of the specification).
-Run f1 was built before the constraints set the transition limits above, and its final layout
-does not meet them inside the block (specification, section Transition limits). Sign-off's clocks
-check read at most 34.1 ps at its clock pins. A rebuild of the same commit ended ``SIGNOFF FAIL``
-on one routing marker, so the release rests on run f1's own database.
+The block is signed off at release 1.2. Run f5 ended ``SIGNOFF PASS`` with every one of the
+project's own checks passing, and the release run passed on the same build. The thinnest figures
+are the hold slack at FF (+10.3 ps) and the worst clock-network pin, on the SRAM branches'
+trunk net (52.5 ps at SS against the 60 ps limit). Figures that touch the SRAMs rest on their
+typical-only view (Timing views). Releases 1.0 and 1.1 carry crossings that can take a word from
+before a reset of one domain alone in the first cycle after it; release 1.2 does not.
