@@ -221,7 +221,17 @@ Found in this run
   1,900 markers that no fresh check of the database found, and stopped on an untouched pin without
   access. Routing every signal net again from its guides (3dcf640) started the router as in the
   routing stage and routed clean in five iterations, in less time than one of the failed attempts
-  took to its stop. Why the router met those markers on the routed wires was not found.
+  took to its stop.
+- **The stops come from the routed wires, not from the changes.** Two probes after the run, each
+  ``detailed_route -droute_end_iter 1`` in a session of its own at eight threads on the clone's
+  databases (not part of the flow): on the ECO's repair database at 3dcf640, whose only nets
+  without wires are the 23 of the changed cells, all over 50 um from the pin, the router counted
+  714 markers at 30% of iteration 0 and stopped after about 9 minutes with DRT-1231 at
+  ``u_beam_dft.g_pol[0].stage2_out_im[2]$_DFFE_PP_/SE`` (a flop at (50.65, 20.79) um), the pin of
+  attempt 1; on the routing stage's own ``5_route.odb``, with no change at all, it counted 702
+  markers at 30% and stopped at the same pin. So a detailed route started on wires that this
+  router wrote and the database kept does not start clean here. Why (for instance, access points
+  chosen anew in a new session that the old vias on the pins then block) was not examined.
 - The full route moved timing only a little: FF hold went from +13.9 ps on the round's
   global-route estimate to +10.3 ps extracted, SS setup from +24.5 to +26.2 ps, and the second
   round found nothing to repair. Every ECO round now costs a full detailed route (44 minutes of

@@ -77,7 +77,8 @@ gives the count per unit and the corrected plan that the placed-size check holds
   sees the held acknowledge, and the bench has no way to place an error there.
 - Every ECO round costs a full detailed route (44 minutes of the router in run f5), however small
   the round. Started on the routed wires instead, the router met markers that no fresh check found
-  and stopped on untouched pins without access (DRT-1231); why was not found. The ECO stage took
+  and stopped on untouched pins without access (DRT-1231), also on the routing stage's own
+  database with no change at all (probe after run f5, in its record); why was not found. The ECO stage took
   60.4 minutes with one timing round, 0.4 minutes over the 60 minutes set for release 1.2.
 - Release 1.2's build ran in two parts in one clone (Releases), so no build of 3dcf640 has run
   from an empty `build/` to the end, and the wall time set for release 1.2 (4 h 30 min from a clean
