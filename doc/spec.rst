@@ -472,7 +472,10 @@ scan links, and a link's hold check sees the OCV of both clock paths below the p
 part, so those links needed buffers where links within one leaf need none. The ECO then added
 2,532 of the buffers for its 14 ps margin, on endpoints of which 31 were under 5 ps. Since the
 chains follow the tree (see Test structure), the tree stage puts about 36 hold buffers on scan
-paths instead of 2,117, and the ECO repairs only the registers under its floor.
+paths instead of 2,117, and the ECO repairs only the registers under its floor. Run f5, which
+signed off release 1.2 with those changes, had 103,765 cells after detailed placement, 107,195
+after the clock tree, 108,901 after routing and 108,911 after the ECO, 0.1% under the plan, with
+1,616 hold buffers in its final netlist, 206 of them on scan paths.
 
 Timing budget
 -------------
@@ -546,8 +549,8 @@ rb1's 28. In another rebuild of the same commit, run through to sign-off, detail
 first place where the figures parted. Setup at SS after routing was +31.0 ps against f1's +35.7 ps,
 the ECO put in 22 clock delay buffers against 47, and the final hold at FF was +4.1 ps against +3.8
 ps. That rebuild also ended with one routing marker (corner spacing on M3) that f1 did not have.
-Closure is therefore held with margins (the ECO repairs to 10 ps of setup and 14 ps of hold), not
-by building a run again until it passes.
+Closure is therefore held with margins (an ECO round starts under 20 ps of setup or 10 ps of hold
+and repairs to 24 ps and 16 ps), not by building a run again until it passes.
 
 Transition limits
 -----------------
