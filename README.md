@@ -14,9 +14,10 @@ The picture is the final layout of run f5 after its ECO (`flow/final.tcl` writes
 (commit 3dcf640, run f5): `make signoff THREADS=8 RUN_NAME=f5` ended `SIGNOFF PASS` with 28 checks
 passed in both modes (`func` and `shift`) at SS, TT and FF and every one of the project's own
 checks passing, and `signoff run signoff/csip.toml --release` then passed on the same build
-(29 checks, the record check among them). Release 1.2 holds the crossings that take no word from before a reset of the
-receiving domain: each receiving side holds its acknowledge high while its own domain is in reset,
-and the bench run `test=reset_cross` passes on the RTL and on the final netlist. Its record is
+(29 checks, the record check among them). Release 1.2 holds the crossings that take no word from
+before a reset of the receiving domain: each receiving side holds its acknowledge high while its
+own domain is in reset, and the bench run `test=reset_cross` passes on the RTL and on the final
+netlist. Its record is
 [runs/signoff-f5.rst](runs/signoff-f5.rst).
 
 ## Targets and results
@@ -151,7 +152,7 @@ block.
 Release 1.2 is commit 3dcf640, signed off by run f5 ([runs/signoff-f5.rst](runs/signoff-f5.rst)).
 The run is `make signoff THREADS=8 RUN_NAME=f5` in a clean clone with the locked limits beside it,
 in two parts: the stages through the routed views ran from 08:08:39 to 10:47:11 UTC on 2026-12-27
-at commit a642c95, whose layout inputs are the same as 3dcf640's; the ECO route of that flow
+at commit a642c95, whose inputs to those stages are the same as 3dcf640's; the ECO route of that flow
 stopped on pins without access, and after the clone was fast-forwarded to 3dcf640, `make` found
 those stages unchanged and ran the ECO (60.4 minutes, one timing round), the hand-off views, the
 own checks and sign-off from 15:03:36 to 16:44:42. `signoff run signoff/csip.toml --release -j 8`
