@@ -141,10 +141,12 @@ with a random phase. Cycle counts are at ``LANES`` = 2, where the steady period 
      - unmapped and unaligned addresses, writes to ID, every byte strobe pattern that matters,
        back-to-back transfers, W1C of FRAME_ERR with and without ``apb_pstrb[0]``, STATUS reads
        during traffic and while ``rst_n`` is low, STATUS read back to back across the history
-       restart of a framing error on an idle block
+       restart of a framing error on an idle block; a second framing error on the idle block,
+       STATUS read back to back from the snapshot on and a W1C of FRAME_ERR in the transfer after
+       the first read that shows it set
      - ``apb_pslverr`` and read data of every access; BUSY seen during traffic; FRAME_ERR kept
        through a main-domain reset and cleared during it; FILL never changes between two reads
-       that show BUSY = 0
+       that show BUSY = 0; FRAME_ERR = 0 in all 20 reads after that W1C
      - R2
    * - ``test=saturation``
      - 29 snapshots that carry one sample on every port and subband, so that only beam 0 at
@@ -195,6 +197,19 @@ zero to every address of a weight bank exactly once, and inverting one address b
 the order of those writes, so no output can differ. It is not tested. With the ten runs, 29 of
 the 30 mutants drawn over all modules and all 20 drawn in control logic are caught, and this one
 is the only survivor (sign-off's bench, coverage and mutant checks on commit 70a7742).
+
+The apb run also catches a fault outside that draw: the status crossing's take condition with OR in
+place of AND (``status_request_seen | ~status_ack``). The APB side then takes the holding register
+in every ``pclk`` cycle but the one after it sees the request fall, so the word that carries a
+framing error is taken in about five cycles in a row and sets FRAME_ERR in each. A W1C written after
+the error has been seen but inside those cycles leaves FRAME_ERR at 1, which the specification does
+not allow. The apb run reads STATUS back to back after a framing error on the idle block and writes
+the W1C in the transfer after the first read that shows FRAME_ERR = 1, and the read after it must
+show 0. The other runs write their W1C later, and they pass on a copy of the RTL with this fault
+(see Running it). The other outputs cannot show this fault in a simulation without delays: BUSY,
+FILL and SLOT are taken about two ``pclk`` cycles earlier than through the synchronizer, within
+every bound that the specification gives, and the sampling of a holding register while it changes,
+the hazard that the fault brings to silicon, does not occur there.
 
 Figures and timing
 ------------------
@@ -273,6 +288,10 @@ Readings of the specification
 * Once STATUS has shown MAIN_RESET = 1, a later read must not show a FILL or SLOT from before the
   reset. They read 0 until a new good slot can have reached the history, which takes more than
   the 40 reads that the bench checks.
+* One framing error sets FRAME_ERR once (Framing and slot numbers). A read that shows FRAME_ERR
+  = 1 ends after the cycle in which that error set it, so a W1C in a later transfer clears it, and
+  only a framing error after the W1C's cycle may set it again (Register file, Access rules and
+  Where requests meet). With no framing error after it, the reads that follow must show 0.
 * ``snap_ready`` may rise one cycle after the main domain leaves reset. While the predictor is
   disabled the bench requires it high from the second cycle on.
 
@@ -300,3 +319,10 @@ by hand. The saturation run failed on slot 30, coefficient 1 (0x80001f36 against
 0x80001e4a), and the apb run failed with FILL going from 2 to 0 while BUSY read 0. The reads
 across a main-domain reset failed in the reset_main run on a copy whose APB side kept FILL and
 SLOT through the reset (STATUS 0x00000010 in the first read after it).
+
+The W1C check of the apb run fails on a copy of the RTL with the OR in the status crossing's take
+condition: FRAME_ERR = 1 in the first read after the W1C, from each of ``+verilator+seed+1`` to
+``+verilator+seed+30``, while the other nine runs pass on that copy (default seed). On the RTL the
+apb run passes from the same 30 seeds. A probe that printed the crossing's error output on the
+copy showed it high for five ``pclk`` cycles in a row for each error. These runs were built with
+Verilator as above, without ``--assert``.

@@ -1445,6 +1445,30 @@ module csip_tb;
     fail("STATUS never showed the history restart");
   endtask
 
+  // One framing error sets FRAME_ERR once, and a W1C after the cycle that set it clears it
+  // (interface specification: Framing and slot numbers, Access rules, Where requests meet).
+  // STATUS is read back to back from the moment the snapshot is sent; the transfer after the first
+  // read that shows FRAME_ERR = 1 is a W1C of it, and with no framing error after it every read in
+  // the next 40 pclk cycles must show FRAME_ERR = 0.
+  task automatic clear_frame_err_when_seen();
+    logic [31:0] data;
+    bit seen;
+    seen = 0;
+    apb_align();
+    for (int i = 0; i < 400 && !seen; i++) begin
+      apb_read(ADDR_STATUS, data);
+      seen = data[1];
+    end
+    if (!seen)
+      fail("STATUS.FRAME_ERR never set by the framing error");
+    apb_write(ADDR_STATUS, 32'h2, 4'h1);
+    for (int i = 0; i < SETTLE_PCLK / 2; i++) begin
+      apb_read(ADDR_STATUS, data);
+      if (data[1])
+        fail($sformatf("STATUS.FRAME_ERR reads 1 in read %0d after its W1C, with no framing error since", i));
+    end
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     snapshot frame;
@@ -1532,6 +1556,14 @@ module csip_tb;
     apb_write(ADDR_STATUS, 32'h2, 4'h1);
     check_status(1);
     check_status(1);
+
+    $display("bench: W1C of FRAME_ERR in the transfer after the first read that shows it");
+    frame = next_snapshot();
+    frame.last_at = 199;
+    frame.beat = new[200](frame.beat);
+    send(frame);
+    clear_frame_err_when_seen();
+    idle_status();
 
     $display("bench: STATUS while the main domain is in reset");
     frame = next_snapshot();
