@@ -214,8 +214,9 @@ the hazard that the fault brings to silicon, does not occur there.
 Figures and timing
 ------------------
 
-On the RTL at ``LANES`` = 2 the runs gave these results (``+verilator+seed+1``, one run at a time
-beside a layout run that used eight of the machine's 15 cores).
+On the RTL at ``LANES`` = 2 the runs gave these results (commit ca3dc41, ``+verilator+seed+1``,
+one run at a time beside a layout run and the sign-off mutant check, each given eight of the
+machine's 15 cores; CPU seconds are user time).
 
 .. list-table::
    :header-rows: 1
@@ -226,23 +227,23 @@ beside a layout run that used eight of the machine's 15 cores).
      - figures
    * - ``test=workload``
      - 294,296
-     - 3.2
+     - 2.3
      - slot_cycles 7,304, lanes 2, error 0.4504 to 0.0047 (factor 96)
    * - ``test=slow_source``
      - 80,286
-     - 0.9
+     - 0.5
      - slot_cycles 12,154 against 12,288
    * - ``test=backpressure``
      - 170,355
-     - 1.8
+     - 1.6
      -
    * - ``test=framing``
      - 164,287
-     - 1.6
+     - 1.2
      -
    * - ``test=config``
      - 258,599
-     - 2.6
+     - 1.7
      -
    * - ``test=reset_main``
      - 171,723
@@ -250,22 +251,22 @@ beside a layout run that used eight of the machine's 15 cores).
      -
    * - ``test=reset_apb``
      - 203,547
-     - 2.0
+     - 1.7
      -
    * - ``test=apb``
-     - 37,179
+     - 38,306
      - 0.3
      -
    * - ``test=saturation``
      - 213,952
-     - 2.2
+     - 2.4
      -
    * - ``test=reset_cross``
      - 233,229
-     - 2.2
+     - 1.5
      -
 
-The ten runs take about 18 s of CPU time together. The convergence factor of the workload run
+The ten runs take about 14 s of CPU time together. The convergence factor of the workload run
 is far above the reference model's 5.0 on its own channel, because our channel has less noise for
 its amplitude. The check uses the model's windows and its threshold.
 
