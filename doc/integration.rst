@@ -7,7 +7,9 @@ gives predicted coefficients to the report encoder on its east edge, and has its
 clocks, resets and scan ports on its south edge. The specification derives the outline (section
 Floorplan, power and clock tree), and the interface specification gives the behaviour at every
 port. Every figure on this page comes from run f5 of the runs table, the ``make signoff`` that signed
-off release 1.2 (commit 3dcf640), unless it names another run.
+off release 1.2 (commit 3dcf640), unless it names another run. Release 1.3 (commit ca3dc41, run f6)
+has the same RTL, flow and constraints and a bench with one more check; run f6's figures are in
+its run record and in the README.
 
 Outline and pins
 ----------------
@@ -460,9 +462,9 @@ What the chip must provide
 Open items
 ----------
 
-The block is signed off at release 1.2. Run f5 ended ``SIGNOFF PASS`` with every one of the
+The block is signed off at release 1.3. Run f6 ended ``SIGNOFF PASS`` with every one of the
 project's own checks passing, and the release run passed on the same build. The thinnest figures
-are the hold slack at FF (+10.3 ps) and the worst clock-network pin, on the SRAM branches'
-trunk net (52.5 ps at SS against the 60 ps limit). Figures that touch the SRAMs rest on their
+are the hold slack at FF (+10.7 ps in f6, +10.3 ps in f5) and the worst clock-network pin, on the
+SRAM branches' trunk net (53.7 ps at SS in f6, 52.5 ps in f5, against the 60 ps limit). Figures that touch the SRAMs rest on their
 typical-only view (Timing views). Releases 1.0 and 1.1 carry crossings that can take a word from
 before a reset of one domain alone in the first cycle after it; release 1.2 does not.

@@ -382,6 +382,16 @@ run stage by stage outside make.
      - 0 (router and sign-off's routing check)
      - 14,242.1
      - signoff-f5
+   * - f6
+     - ca3dc41
+     - release 1.3 from a clean clone with an empty ``build/``, ``make signoff THREADS=8 RUN_NAME=f6``, nothing stopped, 4 h 28 min 38 s: the ECO (one round routing every signal net from its guides, a second that found nothing), hand-off views, own checks and sign-off; ``SIGNOFF PASS``
+     - +34.1 (SS, sign-off)
+     - 0
+     - +10.7 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off's routing check)
+     - 14,240.5
+     - signoff-f6
    * - w2a
      - trial on f2's placement
      - tree stage, clock nets on M5 to M7. Latest ``clk`` register 401.7 ps, worst clock pin 118.2 ps (SS, global routes)

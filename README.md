@@ -7,18 +7,20 @@ and two order-8 complex NLMS predictor lanes emit each coefficient four slots ah
 one flat level on ASAP7 at 860.16 MHz with 24 fakeram_256x64 macros, built from the yield-approved
 reduced cell list.
 
-<img src="doc/layout_routed.png" alt="final layout, run f5" width="480">
+<img src="doc/layout_routed.png" alt="final layout, run f6" width="480">
 
-The picture is the final layout of run f5 after its ECO (`flow/final.tcl` writes it as
-`build/csip/layout_final.png`; it was copied here). The design is **signed off at release 1.2**
-(commit 3dcf640, run f5): `make signoff THREADS=8 RUN_NAME=f5` ended `SIGNOFF PASS` with 28 checks
-passed in both modes (`func` and `shift`) at SS, TT and FF and every one of the project's own
-checks passing, and `signoff run signoff/csip.toml --release` then passed on the same build
-(29 checks, the record check among them). Release 1.2 holds the crossings that take no word from
-before a reset of the receiving domain: each receiving side holds its acknowledge high while its
-own domain is in reset, and the bench run `test=reset_cross` passes on the RTL and on the final
-netlist. Its record is
-[runs/signoff-f5.rst](runs/signoff-f5.rst).
+The picture is the final layout of run f6 after its ECO (`flow/final.tcl` writes it as
+`build/csip/layout_final.png`; it was copied here). The design is **signed off at release 1.3**
+(commit ca3dc41, run f6): `make signoff THREADS=8 RUN_NAME=f6`, from an empty `build/` in a clean
+clone with nothing stopped, ended `SIGNOFF PASS` with 28 checks passed in both modes (`func` and
+`shift`) at SS, TT and FF and every one of the project's own checks passing, 4 h 28 min 38 s after
+its start, and `signoff run signoff/csip.toml --release` then passed on the same build
+(29 checks, the record check among them). Release 1.3 has the RTL, flow and constraints of
+release 1.2; its bench's `test=apb` run also writes the W1C of STATUS.FRAME_ERR in the transfer
+after the first read that shows it set, and passes on the RTL and on the final netlist. Since
+release 1.2 the crossings take no word from before a reset of the receiving domain: each
+receiving side holds its acknowledge high while its own domain is in reset. The record is
+[runs/signoff-f6.rst](runs/signoff-f6.rst).
 
 ## Targets and results
 
@@ -27,27 +29,27 @@ sign-off's, extracted, with 5% OCV.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS +26.2 ps at SS (`func`), +742.6 ps (`shift`) | f5 | met |
-| hold | 8 ps uncertainty, SS and FF | WNS +10.3 ps at FF, +18.4 ps at TT, +30.3 ps at SS, both modes | f5 | met |
-| APB clock | 100 MHz, asynchronous | paths meet; crossings pass | f5 | met |
-| clock slew | 60 ps on clock paths | every clock-network pin at most 52.5 ps (SS), 46.5 ps (TT), 45.8 ps (FF), both modes (own check); 45.3 ps at the clock pins (sign-off's clocks check) | f5 | met |
-| data slew | 160 ps on data paths (specification, section Transition limits) | worst data pin 150.9 ps at SS, 93.6 ps at FF, none over (sign-off's electrical check) | f5 | met |
-| throughput | 6,144 cycles a slot at four lanes (slot cycles × lanes at most 24,576) | 7,304 cycles at two lanes (14,608) | f5, bench `test=workload` | met |
-| function | bench, coverage, mutants, gate-level simulation | all ten bench runs pass on RTL and on the synthesized and final netlists; lines 93.8%, branches 95.5%; mutants 29 of 30 caught, the survivor an equivalent mutant | f5 | met |
-| RTL against netlist | the final netlist matches the RTL | equiv and rtl pass; 9 of 32,630 rtl compare points rest on random runs | f5 | met |
-| placed instances | about 50,000, corrected in the specification to 109,000 within 10% | 108,911 placed cells besides taps and fill | f5, own check | met |
-| outline | 1.4 : 1, 56% starting utilization, die at most 54,050 um² | die 274.97 × 196.56 um (54,047.7 um²); 55.9% at the start | f5 | met |
-| edges | snapshot west, coefficients east, APB, clocks and scan south | all ports on their edges | f5 pin and abstract checks | met |
-| layers | signals M1 to M7, power on M8 and M9 | signal wiring up to M7; M9 straps are the supply pins | f5 | met |
-| routing | no router marker; DRC and LVS clean | 0 markers in sign-off's routing check; DRC and LVS pass | f5 | met |
-| Vt mix | SLVT at most 28% of instances | 1.6% (1,706 of 108,911 cells) | f5, own check | met |
-| cell list | no instance outside the approved list | synthesized, placed, tree, routed and final netlists pass | f5, own check | met |
-| static IR drop | 3% per rail, SRAMs at 3 mW | 1.14% (7.99 mV) on VDD, 1.06% on VSS; 152.2 mW on the workload | f5 | met |
-| scan | full scan, 16 chains, clock gating throughout | 10,237 scan flops in 15 `clk` chains and one `pclk` chain; shift simulation passes (12,483 bits) | f5, own check | met |
-| clock tree (specification's own limits) | `clk` skew at most 58 ps, insertion at most 400 ps; SRAM clock pins 10 to 50 ps ahead of the registers | skew 40.3 ps (SS), 28.3 ps (FF); insertion up to 371.3 ps; SRAM pins 18.4 to 35.2 ps ahead at SS, 25.7 to 39.0 ps at FF | f5, own checks | met |
+| main clock | 860.16 MHz (1,162.57 ps) at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup WNS +34.1 ps at SS (`func`), +740.3 ps (`shift`) | f6 | met |
+| hold | 8 ps uncertainty, SS and FF | WNS +10.7 ps at FF, +17.5 ps at TT, +29.3 ps at SS, both modes | f6 | met |
+| APB clock | 100 MHz, asynchronous | paths meet; crossings pass | f6 | met |
+| clock slew | 60 ps on clock paths | every clock-network pin at most 53.7 ps (SS), 47.7 ps (TT), 47.9 ps (FF), both modes (own check); 47.3 ps at the clock pins (sign-off's clocks check) | f6 | met |
+| data slew | 160 ps on data paths (specification, section Transition limits) | worst data pin 149.1 ps at SS, 91.3 ps at FF, none over (sign-off's electrical check) | f6 | met |
+| throughput | 6,144 cycles a slot at four lanes (slot cycles × lanes at most 24,576) | 7,304 cycles at two lanes (14,608) | f6, bench `test=workload` | met |
+| function | bench, coverage, mutants, gate-level simulation | all ten bench runs pass on RTL and on the synthesized and final netlists; lines 93.8%, branches 95.5%; mutants 29 of 30 caught, the survivor an equivalent mutant | f6 | met |
+| RTL against netlist | the final netlist matches the RTL | equiv and rtl pass; 9 of 32,630 rtl compare points rest on random runs | f6 | met |
+| placed instances | about 50,000, corrected in the specification to 109,000 within 10% | 108,891 placed cells besides taps and fill | f6, own check | met |
+| outline | 1.4 : 1, 56% starting utilization, die at most 54,050 um² | die 274.97 × 196.56 um (54,047.7 um²); 55.9% at the start | f6 | met |
+| edges | snapshot west, coefficients east, APB, clocks and scan south | all ports on their edges | f6 pin and abstract checks | met |
+| layers | signals M1 to M7, power on M8 and M9 | signal wiring up to M7; M9 straps are the supply pins | f6 | met |
+| routing | no router marker; DRC and LVS clean | 0 markers in sign-off's routing check; DRC and LVS pass | f6 | met |
+| Vt mix | SLVT at most 28% of instances | 1.6% (1,700 of 108,891 cells) | f6, own check | met |
+| cell list | no instance outside the approved list | synthesized, placed, tree, routed and final netlists pass | f6, own check | met |
+| static IR drop | 3% per rail, SRAMs at 3 mW | 1.14% (7.99 mV) on VDD, 1.06% on VSS; 152.2 mW on the workload | f6 | met |
+| scan | full scan, 16 chains, clock gating throughout | 10,237 scan flops in 15 `clk` chains and one `pclk` chain; shift simulation passes (12,483 bits) | f6, own check | met |
+| clock tree (specification's own limits) | `clk` skew at most 58 ps, insertion at most 400 ps; SRAM clock pins 10 to 50 ps ahead of the registers | skew 40.1 ps (SS), 28.1 ps (FF); insertion up to 373.0 ps; SRAM pins 16.2 to 38.2 ps ahead at SS, 25.8 to 41.7 ps at FF | f6, own checks | met |
 
 The requirement called about 50,000 placed instances an estimate. Two lanes, the smallest
-allowed count, place 108,911 cells (run f5), because the DFTs and the lanes synthesize two to
+allowed count, place 108,891 cells (run f6), because the DFTs and the lanes synthesize two to
 three times larger than the plan's estimate per unit. The specification's section Planned size
 gives the count per unit and the corrected plan that the placed-size check holds.
 
@@ -59,7 +61,7 @@ gives the count per unit and the corrected plan that the placed-size check holds
   that every functional input keeps its source.
 - Hold: the routing stage repairs hold to 15 ps on global routes, with 8 ps more at the SRAM clock
   pins ([runs/hold-f4.rst](runs/hold-f4.rst), [runs/hold-h2.rst](runs/hold-h2.rst)).
-  `make check-hold-buffers` holds the count to 2,750 and 400 on scan paths (run f5: 1,616 and 206).
+  `make check-hold-buffers` holds the count to 2,750 and 400 on scan paths (run f6: 1,605 and 210).
 - ECO, the scripted last stage: on the routed extraction it trims every SRAM clock lead into 18 to
   42 ps at SS and FF by threshold swaps in place, repairs slew and capacitance misses and hold only
   at registers under its 10 ps floor (inputs judged against sign-off's port reference), then routes
@@ -76,23 +78,25 @@ gives the count per unit and the corrected plan that the placed-size check holds
   in a trial version of the run, 32 more from 2.5 ns to 10.9 ns after its start. It serves only a
   word launched in about the first two `clk` cycles of the APB domain reset, before the main domain
   sees the held acknowledge, and the bench has no way to place an error there.
-- Every ECO round costs a full detailed route (44 minutes of the router in run f5), however small
-  the round. Started on the routed wires instead, the router met markers that no fresh check found
-  and stopped on untouched pins without access (DRT-1231), also on the routing stage's own
-  database with no change at all (probe after run f5, in its record); why was not found. The ECO stage took
-  60.4 minutes with one timing round, 0.4 minutes over the 60 minutes set for release 1.2.
-- Release 1.2's build ran in two parts in one clone (Releases), so no build of 3dcf640 has run
-  from an empty `build/` to the end, and the wall time set for release 1.2 (4 h 30 min from a clean
-  clone) was not measured; the stages add up to 4 h 19.6 min.
-- Hold at FF (+10.3 ps) is the thinnest slack, 0.3 ps over the ECO's floor. The worst
-  clock-network pin is on the SRAM branches' trunk net (`sram_clk_20_stage_1/A`, 52.5 ps at SS
-  against 60 ps). Two trunk
-  buffers took that net under 38 ps on global routes (trial w3a, [runs/cts-w3.rst](runs/cts-w3.rst));
-  they are not in the flow.
+- Every ECO round costs a full detailed route (51.6 minutes of the router in run f6, 44.0 in
+  f5), however small the round. Started on the routed wires instead, the router met markers that
+  no fresh check found and stopped on untouched pins without access (DRT-1231), also on the routing
+  stage's own database with no change at all (probe after run f5, in its record); why was not
+  found. The ECO stage took 70.0 minutes with one timing round in run f6, 10.0 minutes over the 60
+  minutes set for release 1.2 (f5: 60.4 minutes).
+- Hold at FF (+10.7 ps) is the thinnest slack, 0.7 ps over the ECO's floor. The worst
+  clock-network pin is on the SRAM branches' trunk net (`sram_clk_5_stage_1/A`, 53.7 ps at SS
+  against 60 ps). Two trunk buffers took that net under 38 ps on global routes (trial w3a,
+  [runs/cts-w3.rst](runs/cts-w3.rst)); they are not in the flow.
+- One SRAM clock pin (`u_history.g_bank[5]`, 16.2 ps ahead at SS in run f6) stays under the
+  ECO's own window of 18 to 42 ps, which its second round did not change; it is inside the
+  specification's 10 to 50 ps.
 - Builds do not repeat exactly. A rebuild of release 1.0 at the same thread count failed
   sign-off's routing check on one marker (see Releases), and our own second build (run rb1) was
-  one mirrored cell apart after the tree stage ([runs/repeat-rb1.rst](runs/repeat-rb1.rst)).
-- The router's own check leaves out markers on its tile edges (975 after f5's ECO, all false on
+  one mirrored cell apart after the tree stage ([runs/repeat-rb1.rst](runs/repeat-rb1.rst)). Runs
+  f5 and f6 built the same RTL, flow and constraints and part in the routing stage: setup at SS
+  after the ECO +26.2 against +34.1 ps.
+- The router's own check leaves out markers on its tile edges (992 after f6's ECO, all false on
   f1's clean database); a real error exactly on such an edge is left to sign-off's routing check.
 - Figures that touch the SRAMs rest on their typical-only timing and power views, with the 10%
   derate, so they are estimates.
@@ -147,7 +151,20 @@ block.
 |---|---|---|---|---|
 | 1.0 | 8c7ff7a | f1 | `SIGNOFF PASS` | `SIGNOFF FAIL` (routing, one Corner_Spacing marker on M3) |
 | 1.1 | 7dae817 | f4 | `SIGNOFF PASS`, every own check passing; `--release` then `SIGNOFF PASS` on the same build | not built |
-| 1.2 | 3dcf640 | f5 | `SIGNOFF PASS`, every own check passing; `--release` then `SIGNOFF PASS` on the same build | not built |
+| 1.2 | 3dcf640 | f5 | `SIGNOFF PASS`, every own check passing; `--release` then `SIGNOFF PASS` on the same build | its RTL, flow and constraints built again in f6 (release 1.3): `SIGNOFF PASS` |
+| 1.3 | ca3dc41 | f6 | `SIGNOFF PASS`, every own check passing; `--release` then `SIGNOFF PASS` on the same build | not built |
+
+Release 1.3 is commit ca3dc41, signed off by run f6 ([runs/signoff-f6.rst](runs/signoff-f6.rst)):
+`make signoff THREADS=8 RUN_NAME=f6` in a clean clone with an empty `build/` and the locked limits
+beside it, nothing stopped, from 03:12:53 to 07:41:31 UTC on 2026-12-28 (4 h 28 min 38 s; the ECO
+70.0 minutes, one timing round and a second that found nothing). `signoff run signoff/csip.toml
+--release -j 8` then ran on the same build, 07:41:31 to 08:17:36, and ended `SIGNOFF PASS` with
+29 checks passed. Release 1.3 has the RTL, flow and constraints of release 1.2; its bench's
+`test=apb` run also writes the W1C of FRAME_ERR in the transfer after the first read that shows it
+set, and the 20 reads after it must show FRAME_ERR = 0 (test plan, Mutants). Against release 1.2:
+setup at SS +34.1 ps (f5: +26.2), hold at FF +10.7 ps (+10.3), `clk` skew 40.1 ps (40.3),
+insertion 373.0 ps (371.3), 1,605 hold buffers (1,616), 108,891 placed cells (108,911), 152.2 mW
+(152.2).
 
 Release 1.2 is commit 3dcf640, signed off by run f5 ([runs/signoff-f5.rst](runs/signoff-f5.rst)).
 The run is `make signoff THREADS=8 RUN_NAME=f5` in a clean clone with the locked limits beside it,
